@@ -1,0 +1,157 @@
+.. ==========================================================================
+.. design_review.rst : review findings, fixes and their tests
+.. ==========================================================================
+
+=========================
+Kokomo-SPP design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by people who had no part in
+it, and then fixed. A second review of the plan added the R2 cases. Each
+finding is listed in the following table with its failing case, severity, fix
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME`` in ``tb/kokomo_spp_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - H and V halves written in the same cycle leave no slot margin, and
+       the next tile's last pair can be written only after the last V reads,
+       so ``tile_cycles`` exceeds 2,048; at half load an early reader reads
+       unwritten words
+     - serious
+     - separate H and V write queues, per-word underrun and overrun checks,
+       ``s_tile_tready`` from queue space (specification 3.2)
+     - ``test=sustained`` (FIGURE tile_cycles at most 2,048),
+       ``test=half`` and ``test=backpressure`` word for word
+   * - DR-02
+     - after a dwell's last tile nothing moves, so the last gate and
+       ``m_result_tlast`` stay inside
+     - serious
+     - two empty slots after the last tile, FFT and drain stepped by
+       ``advance``, latency bound stated (specification 1.2, 4),
+       configuration carried with each accumulation
+     - ``test=tail`` (latency), ``test=accum16`` (block-count change
+       between dwells)
+   * - DR-03
+     - a registered ``m_result_tready`` repeats or loses a word
+     - serious
+     - ready drives the output stage load and the FIFO pop directly
+     - ``test=backpressure`` with single-cycle ready pulses and gaps
+   * - DR-04
+     - a one-sided reset of the toggle handshake leaves the two register
+       copies different, depending on the parity of writes
+     - serious
+     - both handshake ends reset while either reset is active, continuous
+       transfers, minimum reset length (specification 7.2, 7.3)
+     - ``test=reset_core``, ``test=reset_ring`` (odd and even writes),
+       ``test=reset_min`` (each cycle of a transfer)
+   * - DR-05
+     - a core reset clears the pass-through and cuts a packet
+     - serious
+     - the pass-through has no reset
+     - ``test=reset_core`` (every beat at two cycles), four-state
+       simulation
+   * - DR-06
+     - SRAM inputs need about 1.05 ns of hold at the slow corner
+     - serious
+     - hold budgeted at both corners, repair with both corners loaded
+     - routed sign-off run, hold at both corners (not run yet)
+   * - DR-07
+     - the cell split is below the multipliers' structural minimum
+     - serious
+     - split re-derived from the first synthesis, FFT_POINTS chosen from it
+     - cell counts by unit at the first synthesis (specification 11)
+   * - DR-08
+     - a 256-entry table lacks the full-scale entry, and a saturating phase
+       rounding turns almost one turn into 1023/1024
+     - minor
+     - 257 entries, phase index wraps
+     - model tests (quadrant edges, one turn), ``test=tail``
+   * - DR-09
+     - a full-scale sample rotated by 1/16 turn saturates
+     - minor
+     - window gain of 1/sqrt(2)
+     - model tests (every octant), ``test=tail``
+   * - DR-10
+     - in shift mode the ``clk`` tree arrives later than ``ring_clk``, so
+       ring-to-core chain crossings risk hold
+     - minor
+     - lockup latch at every crossing in either direction
+     - shift-mode hold at sign-off, scan shift simulation (not run yet)
+   * - DR-11
+     - noise-level bins round to zero, so 0/0 is common
+     - minor
+     - product scale register, a code for every zero or saturated power
+     - model tests (noise-only, strong tone), ``test=tail``
+   * - DR-12
+     - blocking every macro channel empties the accumulate channel
+     - minor
+     - soft blockages only in the 40 um gaps, 150 um channel
+     - floorplan check in CI
+   * - DR-13
+     - a 7.5 ns multiplier stage leaves too little after derating
+     - minor
+     - no stage over 6.9 ns derated at placement
+     - placed slow-corner timing
+   * - DR-14
+     - loading stage 2 on ``pt_in_valid`` loses a beat after a gap
+     - minor
+     - each stage loads on its own incoming valid bit
+     - ``test=passthrough`` with one-cycle gaps
+   * - DR-15
+     - the corner-turn write rate was stated too high
+     - minor
+     - rates stated per bank
+     - as DR-01
+   * - DR-16
+     - the idle floor may exceed 15% of sustained power
+     - risk
+     - power estimated on the placed netlist
+     - placed power from the three runs' activity
+   * - R2-1
+     - a clipped power product leaves no trace in a sum of up to 16 blocks,
+       so a wrong ZDR is emitted as valid
+     - serious
+     - a saturated product holds its sum at a sentinel for the rest of the
+       accumulation, decoded as the saturated code (specification 3.5, 3.6)
+     - model tests (clipping in some of 16 blocks), ``test=accum16``
+   * - R2-2
+     - a malformed tile shifts every later tile, or mixes two gate groups
+     - serious
+     - pad a short tile, discard excess beats through ``s_tile_tlast``,
+       count it as one block, report it; after a core reset the DMA restarts
+       at an accumulation's first tile (specification 6)
+     - ``test=malformed``, model tests
+   * - R2-3
+     - a ring reset that lands while the core captures a set can give the
+       core a count that nobody wrote
+     - serious
+     - a received set is held pending four ``clk`` cycles and accepted only
+       if the synchronized ring reset stayed inactive (specification 7.2)
+     - ``test=reset_min`` (ring reset swept over a transfer)
+   * - R2-4
+     - the corner-turn writer accesses a bank while a stalled read waits on
+       A_DOUT
+     - serious
+     - every corner-turn read is captured in the next cycle whatever
+       ``advance`` is (specification 3.2)
+     - ``test=backpressure``
+   * - R2-5
+     - a check of sustained power against 45 mW passes designs whose idle
+       ratio is up to 18%
+     - serious
+     - idle power is checked against 15% of sustained power directly, with
+       the clock tree included; the sustained power needed is 42 to 58 mW,
+       depending on the idle floor of 55 to 75 pJ per cycle
+     - placed power from the three runs' activity
