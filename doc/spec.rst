@@ -262,7 +262,7 @@ ZDR, with LH = L(SH) and LV = L(SV):
 H power, with ``LN[B] = round(256 * log2 B)``:
 ``P = sat(rne((LH - LN[B]) * 6165, 16), 0, 1022)``.
 
-Correlation. With a = |CR|, b = |CI| and n = max(a, b): if n = 0 the
+Correlation. With a = \|CR\|, b = \|CI\| and n = max(a, b): if n = 0 the
 correlation is 0. Otherwise h = max(0, floor(log2 n) - 15),
 a' = rne(a, h) and b' = rne(b, h) (unshifted when h = 0),
 M = a'^2 + b'^2 and LC = L(M) + 512 h. Then u2 = LH + LV - LC and
@@ -313,8 +313,18 @@ Address  Name      Access  Reset     Fields
                                      since the core reset (saturating)
 =======  ========  ======  ========  ===============================================
 
+A write keeps bits [4:0] of the data and drops the rest, and the clamp is
+applied to that five-bit value, so BLOCKS written with 0x21 gives B = 1.
+BLOCKS and SCALE read back the five bits written, not the clamped values.
+The malformed count clears at a core reset and stops at 255. A read has no
+side effect.
+
 BLOCKS and SCALE reach the core at the next transfer and take effect at the
-start of the next accumulation, so an accumulation always uses one set.
+start of the next accumulation, so an accumulation always uses one set. The
+set used is the core copy at the moment the reader starts the accumulation's
+first tile. Because the reader may trail the input by up to one tile, the
+ring master changes BLOCKS and SCALE only while no tile is pending, that is
+after a reset or after the last result word of the previous accumulation.
 
 6. Tile input and framing errors
 ================================
@@ -332,8 +342,9 @@ the following occurs:
   and the following beats are accepted and discarded up to and including the
   next beat with ``s_tile_tlast``.
 
-So the DMA and the block are aligned again at the next tile. A padded sample
-is zero, and so is its rotated value. After a core reset the next tile is the
+Every malformed tile is processed as one block of its accumulation, so the
+DMA and the block are aligned again at the next tile. A padded sample is
+zero, and so is its rotated value. After a core reset the next tile is the
 first block of an accumulation, so the DMA must restart at an accumulation's
 first tile.
 
@@ -345,12 +356,12 @@ first tile.
 
 The clocks are listed in the following table.
 
-==============  ===========================  ==============================
-Clock           Period                       Domain
-==============  ===========================  ==============================
-``clk``         8.70 ns (115 MHz)            everything but the ring node
+==============  ============================  ==============================
+Clock           Period                        Domain
+==============  ============================  ==============================
+``clk``         8.70 ns (115 MHz)             everything but the ring node
 ``ring_clk``    50 ns (20 MHz), asynchronous  ring node and its register copy
-==============  ===========================  ==============================
+==============  ============================  ==============================
 
 In the scan shift mode both clocks run at 40 ns from one tester source.
 
@@ -367,6 +378,12 @@ its status into a held register and toggles its acknowledge. The ring side
 synchronizes the acknowledge, captures the status, and starts the next
 transfer.
 
+With ``clk`` at 8.70 ns a transfer takes four ``ring_clk`` cycles. A set
+is loaded into the held register at the edge that starts a transfer, so a
+write sampled at that edge goes with the next transfer, and a written value
+reaches the core copy within eight ``ring_clk`` cycles of its write. Of
+several writes between two transfers only the last is carried.
+
 Each domain sees the other's reset state through a synchronizer, and the
 handshake flops of both sides are reset while either reset is active. So a
 transfer starts only when both sides are out of reset, and after either reset
@@ -382,14 +399,18 @@ outcomes below.
 
 - Core reset alone (``rst_n``): the core logic clears, ``s_tile_tready`` and
   ``m_result_tvalid`` are low from the start of the reset until the second
-  ``clk`` edge after its release, and STATUS[0] reads 1. The core copy of the
-  configuration returns to the defaults and is then overwritten by the next
-  transfer, so the ring's values are kept. Results in flight are lost. The
-  pass-through is not affected.
+  ``clk`` edge after its release, and STATUS[0] reads 1. The partial tile and
+  the accumulation in progress are dropped, and the malformed count clears.
+  STATUS[0] returns to 0 when the first transfer after the release has
+  completed. The core copy of the configuration returns to the defaults and
+  is then overwritten by the next transfer, so the ring's values are kept.
+  Results in flight are lost. The pass-through is not affected.
 - Ring reset alone (``ring_rst_n``): the ring node's registers return to their
-  defaults and ``ring_out_valid`` is low. The core copy returns to the
-  defaults at the next transfer, and they take effect at the next
-  accumulation. Tile processing continues.
+  defaults and ``ring_out_valid`` is low. STATUS reads 0x1 until the first
+  transfer after the release has completed, and then shows the core's state
+  and its malformed count, which the ring reset does not clear. The core copy
+  returns to the defaults at the next transfer, and they take effect at the
+  next accumulation. Tile processing continues.
 
 Each reset must be held low for at least 200 ns (four ``ring_clk`` periods),
 which lets the other domain's synchronizer see it and clears both ends of the
@@ -417,7 +438,9 @@ at ``ring_out_*`` one cycle later. A read (``ring_in_write`` = 0) of an
 address in the node's range returns the register in ``ring_out_data``; a write
 updates the register at that edge and is passed on unchanged. Beats to other
 addresses are passed on unchanged. A read in the cycle after a write to the
-same register returns the new value. While the ring node is in reset,
+same register returns the new value. A read of STATUS at the edge at which a
+transfer updates it returns the status held before that edge, so both
+fields always come from one transfer. While the ring node is in reset,
 ``ring_out_valid`` is low and incoming beats are dropped.
 
 9. Pass-through
@@ -442,8 +465,10 @@ the following table.
 Signal                           Width  Meaning
 ===============================  =====  ====================================================
 *corner turn to all back-end units*
+--------------------------------------------------------------------------------------------
 ``advance``                      1      registered step enable of the back end
 *corner turn to FFT*
+--------------------------------------------------------------------------------------------
 ``ct_valid``                     1      sample valid (low in empty slots)
 ``ct_sample``                    32     {Q, I} of one pulse
 ``ct_pol``                       1      0 H, 1 V
@@ -453,6 +478,7 @@ Signal                           Width  Meaning
 ``ct_blocks``                    5      B of the accumulation (1 to 16)
 ``ct_scale``                     5      c of the accumulation (0 to 16)
 *FFT to cross-spectral*
+--------------------------------------------------------------------------------------------
 ``fft_valid``                    1      bin valid
 ``fft_re``, ``fft_im``           22     bin value
 ``fft_pos``                      6      output position s
@@ -460,6 +486,7 @@ Signal                           Width  Meaning
 ``fft_first``, ``fft_last``      1, 1   as above
 ``fft_blocks``, ``fft_scale``    5, 5   as above
 *cross-spectral to accumulator (V bins only)*
+--------------------------------------------------------------------------------------------
 ``cs_valid``                     1      products valid
 ``cs_pos``, ``cs_gate``          6, 4   position and gate
 ``cs_first``, ``cs_last``        1, 1   block flags
@@ -468,21 +495,26 @@ Signal                           Width  Meaning
 ``cs_cr``, ``cs_ci``             28     narrowed cross products (signed)
 ``cs_saturated``                 4      {CI, CR, PV, PH} clamped
 *accumulator to moments*
+--------------------------------------------------------------------------------------------
 ``acc_valid``                    1      drained bin valid
 ``acc_sh``, ``acc_sv``           32     power sums
 ``acc_cr``, ``acc_ci``           32     cross sums
 ``acc_blocks``                   5      B
 ``acc_end``                      1      last bin of the accumulation
 *moments to result output*
+--------------------------------------------------------------------------------------------
 ``mom_valid``                    1      result word valid
 ``mom_word``                     32     result word
 ``mom_end``                      1      last word of the accumulation
 *result output to corner turn*
+--------------------------------------------------------------------------------------------
 ``result_room``                  1      registered: the FIFO can take every word that
                                         can arrive before a low ``advance`` takes effect
 *registers to corner turn*
+--------------------------------------------------------------------------------------------
 ``cfg_blocks``, ``cfg_scale``    5, 5   effective B (1 to 16) and c (0 to 16)
 *tile input to registers*
+--------------------------------------------------------------------------------------------
 ``tile_malformed``               1      one-cycle pulse per malformed tile
 ===============================  =====  ====================================================
 
@@ -497,3 +529,29 @@ macro is registered in the cycle after the read, before any logic.
 Every register group sits behind an ``spp_clock_gate`` whose enable is the
 stage's ``advance`` and valid, or the group's own load condition, and whose
 test enable is ``scan_en``.
+
+11. Power
+=========
+
+The standard-cell power, without the SRAM macros, is held to the limits in
+the following table.
+
+=====================================================  ==============
+Figure                                                 Limit
+=====================================================  ==============
+idle power, as a fraction of sustained power           at most 15%
+half-load power, as a fraction of sustained power      at most 60%
+flops behind an ``spp_clock_gate``                     at least 90%
+=====================================================  ==============
+
+The sustained load is one tile per 2,048 cycles, half load is one pair per
+four cycles, and idle means both clocks running with no tile. The
+pass-through carries the same traffic in all three. The idle floor, made up
+of the pass-through, the clock trunk and the flops without a clock gate, is
+expected at 55 to 75 pJ per cycle, so the sustained power must be about 42
+to 58 mW for the idle ratio to hold.
+
+The ratios are checked directly on the placed netlist, with an estimate of
+the clock tree included, from the switching activity of the sustained, half
+and idle runs of the testbench. The idle ratio is not replaced by a fixed
+sustained figure, because a fixed figure can pass an idle floor above 15%.
