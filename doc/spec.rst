@@ -23,8 +23,10 @@ register stages.
 The design is one flat level, ``kokomo_spp``, in IHP SG13G2 with seven
 single-port SRAM macros. The sizing parameter is ``FFT_POINTS`` (N), the
 Doppler FFT length, which may be 32, 64 or 128. A tile always holds 1,024
-pairs, so it covers G = 1024/N range gates. Figures in this document are for
-N = 64 (G = 16) unless a formula is given.
+pairs, so it covers G = 1024/N range gates. The first synthesis set N to 32
+(G = 32), the length whose cell count comes nearest the 33,000-cell estimate
+(section 12). Worked figures below are given for N = 64, the length of the
+plan, where the formula alone would be unclear.
 
 1.1 Units
 ---------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kokomo_spp #(
-    parameter int FFT_POINTS = 64
+    parameter int FFT_POINTS = 32
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -10,7 +10,7 @@ module kokomo_spp_tb;
     // Constants
     // ========================================================================
 
-    localparam int FFT_POINTS   = 64;
+    localparam int FFT_POINTS   = 32;
     localparam int GATES        = 1024 / FFT_POINTS;
     localparam int ROW_BEATS    = GATES + 1;
     localparam int TILE_BEATS   = FFT_POINTS * ROW_BEATS;

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import spp_model  # noqa: E402
 
-FFT_POINTS     = 64
+FFT_POINTS     = 32
 GATES          = 1024 // FFT_POINTS
 ROW_BEATS      = GATES + 1
 TILE_BEATS     = FFT_POINTS * ROW_BEATS
