@@ -228,7 +228,7 @@ module spp_accumulator #(
     // Bank requests
     // ------------------------------------------------------------------------
 
-    // Pair 0 is acc0 and acc1, pair 1 is acc2 and acc3. A bin at position s
+    // Pair A (0) is acc0 and acc1, pair B (1) is acc2 and acc3. A bin at position s
     // of gate g lies in pair s[1] at address {g, s[POS_BITS-1:2], s[0]}.
     logic       accumulate_read;
     logic [8:0] read_address;
@@ -252,8 +252,15 @@ module spp_accumulator #(
     logic [8:0]   bank_address [2];
     logic [127:0] bank_read_data [2];
     logic [127:0] pair_old_sums [2];
+    logic [127:0] pair_hold_sums [2];
+    logic [127:0] pair_save_sums [2];
     logic [1:0]   read_pending;
     logic [1:0]   last_read;
+    logic [1:0]   use_save;
+    logic [1:0]   use_save_next;
+    logic         write_pair_next;
+    logic         write_first_next;
+    logic [3:0]   write_select;
 
     assign bank_read_data[0] = {acc1_read_data, acc0_read_data};
     assign bank_read_data[1] = {acc3_read_data, acc2_read_data};
@@ -288,9 +295,9 @@ module spp_accumulator #(
             save_sums <= hold_sums;
         end
 
-        // The read two steps ago is still in the hold register unless the
-        // same pair was read on the last step and that data has been captured.
-        assign pair_old_sums[pair] = (last_read[pair] & ~read_pending[pair]) ? save_sums : hold_sums;
+        assign pair_old_sums[pair] = use_save[pair] ? save_sums : hold_sums;
+        assign pair_hold_sums[pair] = hold_sums;
+        assign pair_save_sums[pair] = save_sums;
 
 `ifndef SYNTHESIS
         bank_single_access : assert property (
@@ -301,12 +308,26 @@ module spp_accumulator #(
 
     end
 
-    // Read data capture
+    // The read two steps ago is still in the hold register unless the same
+    // pair was read on the last step and that data has been captured, which
+    // is the case from the second cycle of a stall after that step on. The
+    // write path takes its old sums through a registered one-hot select of
+    // {save B, hold B, save A, hold A}, all zero for a first block, to keep
+    // A_DIN one adder away from a flop.
+    assign use_save_next    = advance ? 2'b00 : last_read;
+    assign write_pair_next  = (advance & product1_valid) ? product1_pos[1] : write_pair;
+    assign write_first_next = (advance & product1_valid) ? product1_first : product2_first;
+
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             read_pending <= '0;
+            use_save     <= '0;
+            write_select <= '0;
         end else begin
             read_pending <= bank_read;
+            use_save     <= use_save_next;
+            write_select <= {4{~write_first_next}} & {write_pair_next & use_save_next[1], write_pair_next & ~use_save_next[1],
+                                                      ~write_pair_next & use_save_next[0], ~write_pair_next & ~use_save_next[0]};
         end
     end
 
@@ -322,19 +343,22 @@ module spp_accumulator #(
     // Sums read two steps ago
     // ------------------------------------------------------------------------
 
-    logic         consume_pair;
     logic [127:0] old_sums;
     logic [31:0]  old_sh;
     logic [31:0]  old_sv;
     logic [31:0]  old_cr;
     logic [31:0]  old_ci;
+    logic [127:0] drained_sums;
 
-    assign consume_pair = product2_valid ? write_pair : drain2_pair;
-    assign old_sums     = pair_old_sums[consume_pair];
+    assign old_sums     = ({128{write_select[0]}} & pair_hold_sums[0])
+                        | ({128{write_select[1]}} & pair_save_sums[0])
+                        | ({128{write_select[2]}} & pair_hold_sums[1])
+                        | ({128{write_select[3]}} & pair_save_sums[1]);
     assign old_sh       = old_sums[31:0];
     assign old_sv       = old_sums[63:32];
     assign old_cr       = old_sums[95:64];
     assign old_ci       = old_sums[127:96];
+    assign drained_sums = pair_old_sums[drain2_pair];
 
 `ifndef SYNTHESIS
     consumer_single : assert property (
@@ -347,10 +371,6 @@ module spp_accumulator #(
     // Accumulate
     // ------------------------------------------------------------------------
 
-    logic [31:0] base_sh;
-    logic [31:0] base_sv;
-    logic [31:0] base_cr;
-    logic [31:0] base_ci;
     logic [31:0] new_sh;
     logic [31:0] new_sv;
     logic [31:0] new_cr;
@@ -360,20 +380,15 @@ module spp_accumulator #(
     logic        hold_cr;
     logic        hold_ci;
 
-    assign base_sh = product2_first ? '0 : old_sh;
-    assign base_sv = product2_first ? '0 : old_sv;
-    assign base_cr = product2_first ? '0 : old_cr;
-    assign base_ci = product2_first ? '0 : old_ci;
+    assign hold_sh = product2_saturated[0] | (old_sh == POWER_SENTINEL);
+    assign hold_sv = product2_saturated[1] | (old_sv == POWER_SENTINEL);
+    assign hold_cr = product2_saturated[2] | (old_cr == CROSS_SENTINEL);
+    assign hold_ci = product2_saturated[3] | (old_ci == CROSS_SENTINEL);
 
-    assign hold_sh = product2_saturated[0] | (base_sh == POWER_SENTINEL);
-    assign hold_sv = product2_saturated[1] | (base_sv == POWER_SENTINEL);
-    assign hold_cr = product2_saturated[2] | (base_cr == CROSS_SENTINEL);
-    assign hold_ci = product2_saturated[3] | (base_ci == CROSS_SENTINEL);
-
-    assign new_sh = hold_sh ? POWER_SENTINEL : base_sh + {4'd0, product2_ph};
-    assign new_sv = hold_sv ? POWER_SENTINEL : base_sv + {4'd0, product2_pv};
-    assign new_cr = hold_cr ? CROSS_SENTINEL : base_cr + {{4{product2_cr[27]}}, product2_cr};
-    assign new_ci = hold_ci ? CROSS_SENTINEL : base_ci + {{4{product2_ci[27]}}, product2_ci};
+    assign new_sh = hold_sh ? POWER_SENTINEL : old_sh + {4'd0, product2_ph};
+    assign new_sv = hold_sv ? POWER_SENTINEL : old_sv + {4'd0, product2_pv};
+    assign new_cr = hold_cr ? CROSS_SENTINEL : old_cr + {{4{product2_cr[27]}}, product2_cr};
+    assign new_ci = hold_ci ? CROSS_SENTINEL : old_ci + {{4{product2_ci[27]}}, product2_ci};
 
     // ------------------------------------------------------------------------
     // Drained bin
@@ -389,10 +404,10 @@ module spp_accumulator #(
     );
 
     always_ff @(posedge output_clk) begin
-        acc_sh <= old_sh;
-        acc_sv <= old_sv;
-        acc_cr <= old_cr;
-        acc_ci <= old_ci;
+        acc_sh <= drained_sums[31:0];
+        acc_sv <= drained_sums[63:32];
+        acc_cr <= drained_sums[95:64];
+        acc_ci <= drained_sums[127:96];
     end
 
     // ------------------------------------------------------------------------

@@ -104,6 +104,7 @@ module spp_cross_spectral #(
     // older bin moves to the save register when the newer one is captured.
     logic                        read_pending;
     logic                        last_read;
+    logic                        use_save;
     logic                        hold_clk;
     logic signed [DATA_BITS-1:0] hold_re;
     logic signed [DATA_BITS-1:0] hold_im;
@@ -113,8 +114,10 @@ module spp_cross_spectral #(
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             read_pending <= 1'b0;
+            use_save     <= 1'b0;
         end else begin
             read_pending <= advance & v_bin;
+            use_save     <= ~advance & last_read;
         end
     end
 
@@ -141,12 +144,11 @@ module spp_cross_spectral #(
     end
 
     // The bin read two steps ago is in the save register once the bin read
-    // on the last step has been captured.
-    logic                        use_save;
+    // on the last step has been captured, which is from the second cycle of
+    // a stall after that step on.
     logic signed [DATA_BITS-1:0] h_re;
     logic signed [DATA_BITS-1:0] h_im;
 
-    assign use_save = last_read & ~read_pending;
     assign h_re     = use_save ? save_re : hold_re;
     assign h_im     = use_save ? save_im : hold_im;
 
@@ -279,9 +281,10 @@ module spp_cross_spectral #(
     // ------------------------------------------------------------------------
 
     // Every operand x splits into a signed high part and an unsigned low
-    // part, x = high 2^L + low. A square is high^2 2^2L + high low 2^(L+1)
-    // + low^2. The cross products use three multipliers split on one operand:
-    //   k1 = Vr (Hr + Hi), k2 = Hr (Vr + Vi), k3 = Hi (Vr - Vi)
+    // part, x = high 2^L + low, and x^2 is high^2 2^2L + high low 2^(L+1)
+    // + low^2. The cross products use three multipliers, each split on its
+    // second operand:
+    //   k1 = (Hr + Hi) Vr, k2 = (Vr + Vi) Hr, k3 = (Vr - Vi) Hi
     //   CR = k1 - k3, CI = k1 - k2
     logic signed [HIGH_BITS-1:0] hr_high;
     logic signed [HIGH_BITS-1:0] hi_high;
@@ -341,12 +344,12 @@ module spp_cross_spectral #(
         partial_vi_high   <= vi_high * vi_high;
         partial_vi_middle <= vi_high * vi_low;
         partial_vi_low    <= vi_low * vi_low;
-        partial_k1_high <= operand_h_sum * vr_high;
-        partial_k1_low  <= operand_h_sum * vr_low;
-        partial_k2_high <= operand_v_sum * hr_high;
-        partial_k2_low  <= operand_v_sum * hr_low;
-        partial_k3_high <= operand_v_difference * hi_high;
-        partial_k3_low  <= operand_v_difference * hi_low;
+        partial_k1_high   <= operand_h_sum * vr_high;
+        partial_k1_low    <= operand_h_sum * vr_low;
+        partial_k2_high   <= operand_v_sum * hr_high;
+        partial_k2_low    <= operand_v_sum * hr_low;
+        partial_k3_high   <= operand_v_difference * hi_high;
+        partial_k3_low    <= operand_v_difference * hi_low;
         partial_pos     <= operand_pos;
     end
 

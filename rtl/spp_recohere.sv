@@ -23,6 +23,19 @@ module spp_recohere #(
 
     localparam int PULSE_BITS = $clog2(FFT_POINTS);
 
+    // Wide sums are split into a 17-bit low half and a carry-select high half
+    // so that no carry chain is longer than 17 bits.
+    function automatic logic [32:0] add_select(input logic [32:0] a, input logic [32:0] b);
+        logic [17:0] low;
+        logic [15:0] high;
+        logic [16:0] high_plus_one;
+
+        low           = {1'b0, a[16:0]} + {1'b0, b[16:0]};
+        high          = a[32:17] + b[32:17];
+        high_plus_one = ({a[32:17], 1'b1} + {b[32:17], 1'b1});
+        add_select    = {low[17] ? high_plus_one[16:1] : high, low[16:0]};
+    endfunction
+
     // Pipeline valid bits
     logic phase_valid;
     logic table_valid;
@@ -203,6 +216,8 @@ module spp_recohere #(
     logic [29:0] cosine_carry;
     logic [29:0] sine_save;
     logic [29:0] sine_carry;
+    logic [32:0] cosine_sum;
+    logic [32:0] sine_sum;
     logic [29:0] cosine_product;
     logic [29:0] sine_product;
     logic        product_cosine_negative;
@@ -224,6 +239,9 @@ module spp_recohere #(
                         | (sine_terms[1] & sine_terms[2])) << 1;
     end
 
+    assign cosine_sum = add_select(33'(cosine_save), 33'(cosine_carry));
+    assign sine_sum   = add_select(33'(sine_save), 33'(sine_carry));
+
     spp_clock_gate u_product_gate (
         .clk         (clk),
         .enable      (partial_valid),
@@ -232,8 +250,8 @@ module spp_recohere #(
     );
 
     always_ff @(posedge product_clk) begin
-        cosine_product          <= cosine_save + cosine_carry;
-        sine_product            <= sine_save + sine_carry;
+        cosine_product          <= cosine_sum[29:0];
+        sine_product            <= sine_sum[29:0];
         product_cosine_negative <= partial_cosine_negative;
         product_sine_negative   <= partial_sine_negative;
         product_sample          <= partial_sample;
@@ -245,17 +263,27 @@ module spp_recohere #(
 
     // W never exceeds 23,170, so the rounded magnitudes fit 15 bits and the
     // saturation of the phasor can never act. Rounding to nearest even is
-    // symmetric, so a negative part is formed as ~magnitude + 1 - round.
-    // ci is the negated windowed sine.
+    // symmetric, so each part is formed as a signed top part plus a carry
+    // (~top + 1 - round when negative). ci is the negated windowed sine.
     //
     // The rotation uses three multipliers per sample:
     // k1 = cr (xr + xi), k2 = xr (ci - cr), k3 = xi (cr + ci),
-    // real part k1 - k3, imaginary part k1 + k2.
+    // real part k1 - k3, imaginary part k1 + k2. The two phasor sums take
+    // the parts' carries as a small third operand of a carry-save add.
     logic               cosine_round;
     logic               sine_round;
+    logic               real_negative;
     logic               imaginary_negative;
-    logic signed [15:0] phasor_real_next;
-    logic signed [15:0] phasor_imaginary_next;
+    logic [16:0]        real_top;
+    logic [16:0]        imaginary_top;
+    logic               real_increment;
+    logic               imaginary_increment;
+    logic [16:0]        sum_constant;
+    logic [16:0]        difference_constant;
+    logic [16:0]        sum_save;
+    logic [16:0]        sum_carry;
+    logic [16:0]        difference_save;
+    logic [16:0]        difference_carry;
     logic signed [15:0] phasor_real;
     logic signed [16:0] phasor_difference;
     logic signed [16:0] phasor_sum;
@@ -266,14 +294,25 @@ module spp_recohere #(
 
     assign cosine_round       = cosine_product[14] & ((|cosine_product[13:0]) | cosine_product[15]);
     assign sine_round         = sine_product[14] & ((|sine_product[13:0]) | sine_product[15]);
+    assign real_negative      = product_cosine_negative;
     assign imaginary_negative = ~product_sine_negative;
 
-    assign phasor_real_next      = product_cosine_negative
-                                 ? $signed(~{1'b0, cosine_product[29:15]} + {15'd0, ~cosine_round})
-                                 : $signed({1'b0, cosine_product[29:15]} + {15'd0, cosine_round});
-    assign phasor_imaginary_next = imaginary_negative
-                                 ? $signed(~{1'b0, sine_product[29:15]} + {15'd0, ~sine_round})
-                                 : $signed({1'b0, sine_product[29:15]} + {15'd0, sine_round});
+    assign real_top            = real_negative ? ~{2'b00, cosine_product[29:15]} : {2'b00, cosine_product[29:15]};
+    assign imaginary_top       = imaginary_negative ? ~{2'b00, sine_product[29:15]} : {2'b00, sine_product[29:15]};
+    assign real_increment      = real_negative ^ cosine_round;
+    assign imaginary_increment = imaginary_negative ^ sine_round;
+
+    // cr + ci = real_top + imaginary_top + real_increment + imaginary_increment
+    // ci - cr = imaginary_top + ~real_top + 1 + imaginary_increment - real_increment
+    assign sum_constant        = 17'(real_increment) + 17'(imaginary_increment);
+    assign difference_constant = 17'd1 + 17'(imaginary_increment) - 17'(real_increment);
+
+    assign sum_save         = real_top ^ imaginary_top ^ sum_constant;
+    assign sum_carry        = ((real_top & imaginary_top) | (real_top & sum_constant)
+                               | (imaginary_top & sum_constant)) << 1;
+    assign difference_save  = ~real_top ^ imaginary_top ^ difference_constant;
+    assign difference_carry = ((~real_top & imaginary_top) | (~real_top & difference_constant)
+                               | (imaginary_top & difference_constant)) << 1;
 
     spp_clock_gate u_phasor_gate (
         .clk         (clk),
@@ -283,9 +322,9 @@ module spp_recohere #(
     );
 
     always_ff @(posedge phasor_clk) begin
-        phasor_real       <= phasor_real_next;
-        phasor_difference <= 17'(phasor_imaginary_next) - 17'(phasor_real_next);
-        phasor_sum        <= 17'(phasor_real_next) + 17'(phasor_imaginary_next);
+        phasor_real       <= $signed(real_top[15:0] + {15'd0, real_increment});
+        phasor_sum        <= $signed(sum_save + sum_carry);
+        phasor_difference <= $signed(difference_save + difference_carry);
     end
 
     for (genvar pol = 0; pol < 2; pol++) begin : g_operand
@@ -343,9 +382,12 @@ module spp_recohere #(
         logic signed [15:0] multiplicand [3];
         logic signed [16:0] multiplier [3];
         logic signed [22:0] partial [3][3];
-        logic signed [32:0] k [3];
-        logic signed [32:0] sum_real;
-        logic signed [32:0] sum_imaginary;
+        logic [32:0]        real_save;
+        logic [32:0]        real_carry;
+        logic [32:0]        imaginary_save;
+        logic [32:0]        imaginary_carry;
+        logic [32:0]        sum_real;
+        logic [32:0]        sum_imaginary;
         logic               round_real;
         logic               round_imaginary;
         logic signed [18:0] rounded_real;
@@ -370,28 +412,58 @@ module spp_recohere #(
             end
         end
 
-        // Carry-save sum of the three slices
-        always_ff @(posedge term_clk) begin
+        // ----------------------------------------------------------------
+        // Carry-save terms
+        // ----------------------------------------------------------------
+
+        // The nine slices are reduced to a save and a carry vector for each
+        // part. k3 is subtracted by inverting its two vectors, and the two
+        // +1 corrections go into the free bit 0 of the carry vectors.
+        logic [32:0] term [3][3];
+        logic [32:0] k_save [3];
+        logic [32:0] k_carry [3];
+        logic [32:0] real_first_save;
+        logic [32:0] real_first_carry;
+        logic [32:0] imaginary_first_save;
+        logic [32:0] imaginary_first_carry;
+
+        always_comb begin
             for (int product = 0; product < 3; product++) begin
-                logic [32:0] term0;
-                logic [32:0] term1;
-                logic [32:0] term2;
-                logic [32:0] save;
-                logic [32:0] carry;
+                term[product][0] = 33'(partial[product][0]);
+                term[product][1] = 33'(partial[product][1]) << 6;
+                term[product][2] = 33'(partial[product][2]) << 12;
 
-                term0 = 33'(partial[product][0]);
-                term1 = 33'(partial[product][1]) << 6;
-                term2 = 33'(partial[product][2]) << 12;
-                save  = term0 ^ term1 ^ term2;
-                carry = ((term0 & term1) | (term0 & term2) | (term1 & term2)) << 1;
-
-                k[product] <= $signed(save + carry);
+                k_save[product]  = term[product][0] ^ term[product][1] ^ term[product][2];
+                k_carry[product] = ((term[product][0] & term[product][1]) | (term[product][0] & term[product][2])
+                                    | (term[product][1] & term[product][2])) << 1;
             end
+
+            real_first_save  = k_save[0] ^ k_carry[0] ^ ~k_save[2];
+            real_first_carry = (((k_save[0] & k_carry[0]) | (k_save[0] & ~k_save[2])
+                                 | (k_carry[0] & ~k_save[2])) << 1) | 33'd1;
+
+            imaginary_first_save  = k_save[0] ^ k_carry[0] ^ k_save[1];
+            imaginary_first_carry = ((k_save[0] & k_carry[0]) | (k_save[0] & k_save[1])
+                                     | (k_carry[0] & k_save[1])) << 1;
         end
 
+        always_ff @(posedge term_clk) begin
+            real_save       <= real_first_save ^ real_first_carry ^ ~k_carry[2];
+            real_carry      <= (((real_first_save & real_first_carry) | (real_first_save & ~k_carry[2])
+                                 | (real_first_carry & ~k_carry[2])) << 1) | 33'd1;
+            imaginary_save  <= imaginary_first_save ^ imaginary_first_carry ^ k_carry[1];
+            imaginary_carry <= ((imaginary_first_save & imaginary_first_carry)
+                                | (imaginary_first_save & k_carry[1])
+                                | (imaginary_first_carry & k_carry[1])) << 1;
+        end
+
+        // ----------------------------------------------------------------
+        // Sums and rounding
+        // ----------------------------------------------------------------
+
         always_ff @(posedge sum_clk) begin
-            sum_real      <= k[0] - k[2];
-            sum_imaginary <= k[0] + k[1];
+            sum_real      <= add_select(real_save, real_carry);
+            sum_imaginary <= add_select(imaginary_save, imaginary_carry);
         end
 
         // Round to nearest even at bit 15, then saturate to 16 bits

@@ -44,16 +44,14 @@ def windowed_pulses(rng, kind):
     return samples
 
 
-def square_pair(rng, low, high):
-    while True:
-        a = rng.randrange(math.isqrt(low) // 2, math.isqrt(high) + 1)
-        rest_low = max(0, low - a * a)
-        rest_high = high - a * a
-        if rest_high < 0:
-            continue
-        b = math.isqrt(rest_high)
-        if b * b >= rest_low and b < FULL_SCALE:
+def square_pair(rng, target):
+    # Not every integer is a sum of two squares, so None is returned then.
+    start = math.isqrt(target)
+    for a in range(start, max(start - 20000, 0), -1):
+        b = math.isqrt(target - a * a)
+        if a * a + b * b == target and a < FULL_SCALE:
             return rng.choice((a, -a)), rng.choice((b, -b))
+    return None
 
 
 def edge_cases(rng, scale):
@@ -71,11 +69,14 @@ def edge_cases(rng, scale):
             cases.append(((factor, 1), (quotient, rest)))
             cases.append(((1, factor), (quotient, -rest)))
 
-    # powers at the clamp
+    # powers at the clamp, with every remainder that rounds up because few
+    # of these targets are sums of two squares
     for rounded in ((1 << 28) - 2, (1 << 28) - 1, 1 << 28):
-        for remainder in remainders:
+        for remainder in sorted(set(remainders) | set(range(half, 1 << scale))):
             target = (rounded << scale) + remainder
-            pair = square_pair(rng, target, target)
+            pair = square_pair(rng, target)
+            if pair is None:
+                continue
             other = (rng.randrange(-4096, 4096), rng.randrange(-4096, 4096))
             cases.append((pair, other))
             cases.append((other, pair))
@@ -108,6 +109,7 @@ ACCUMULATIONS = [
     (1, 0, ["edge"]),
     (1, 1, ["edge"]),
     (1, 3, ["edge"]),
+    (1, 5, ["edge"]),
 ]
 
 

@@ -24,7 +24,6 @@ module spp_back_tb;
     always #4.35 clk = ~clk;
 
     int unsigned seed = 1;
-    int          stall_mode = 0;
 
     // Modes change every 2,000 cycles: no stalls, light random stalls, heavy
     // random stalls with single-cycle gaps, and long gaps.

@@ -208,9 +208,48 @@ module tb_front;
         void'($urandom(seed));
     end
 
-    assign scan_en    = 1'b0;
-    assign cfg_blocks = 5'(blocks);
-    assign cfg_scale  = 5'(scale);
+    assign scan_en = 1'b0;
+
+    // Configuration, changed now and then when config_changes is set
+    int config_changes;
+
+    initial begin
+        if (!$value$plusargs("config_changes=%d", config_changes)) config_changes = 0;
+        cfg_blocks = 5'(blocks);
+        cfg_scale  = 5'(scale);
+    end
+
+    always @(posedge clk) begin
+        if (config_changes != 0 && $urandom_range(2999) == 0) begin
+            cfg_blocks <= 5'($urandom_range(16, 1));
+            cfg_scale  <= 5'($urandom_range(16));
+        end
+    end
+
+    // Expected block flags of each tile, taken when the reader starts it
+    logic [11:0] tile_flags [4096];
+    int          tiles_started;
+    int          block_index;
+    logic [4:0]  accumulation_blocks;
+    logic [4:0]  accumulation_scale;
+
+    initial begin
+        tiles_started = 0;
+        block_index   = 0;
+    end
+
+    always @(posedge clk) begin
+        if (core_rst_n && u_corner_turn.start_tile) begin
+            if (block_index == 0) begin
+                accumulation_blocks = cfg_blocks;
+                accumulation_scale  = cfg_scale;
+            end
+            tile_flags[tiles_started] = {block_index == 0, block_index + 1 == int'(accumulation_blocks),
+                                         accumulation_blocks, accumulation_scale};
+            block_index   = (block_index + 1 == int'(accumulation_blocks)) ? 0 : block_index + 1;
+            tiles_started = tiles_started + 1;
+        end
+    end
 
     longint cycle;
 
@@ -345,7 +384,7 @@ module tb_front;
                 held_beats = held_beats + 1;
             end
 
-            if (u_tile_in.mode == 2'd1 && u_tile_in.mode_next == 2'd1 && s_tile_tready) begin
+            if (u_tile_in.mode == 2'd1 && s_tile_tready) begin
                 fail("s_tile_tready high while padding");
             end
 
@@ -376,9 +415,11 @@ module tb_front;
                     end else if (ct_sample !== expected_memory[sample_index]
                                  || ct_gate != GATE_BITS'(gate) || ct_pol != 1'(pol)
                                  || ct_pulse != PULSE_BITS'(pulse)
-                                 || ct_first != (tile % blocks == 0)
-                                 || ct_last != (tile % blocks == blocks - 1)
-                                 || ct_blocks != 5'(blocks) || ct_scale != 5'(scale)) begin
+                                 || {ct_first, ct_last, ct_blocks, ct_scale} != tile_flags[tile]
+                                 || (config_changes == 0
+                                     && (ct_first != (tile % blocks == 0)
+                                         || ct_last != (tile % blocks == blocks - 1)
+                                         || ct_blocks != 5'(blocks) || ct_scale != 5'(scale)))) begin
                         fail($sformatf("sample %0d (tile %0d gate %0d pol %0d pulse %0d): got %h g%0d p%0d u%0d f%0d l%0d, expected %h",
                                        sample_index, tile, gate, pol, pulse, ct_sample, ct_gate,
                                        ct_pol, ct_pulse, ct_first, ct_last,
