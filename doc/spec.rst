@@ -166,11 +166,15 @@ The reader of tile *k* reads position *j* from the address where write index
 *j* of tile *k+1* will be written, so each word is overwritten right after it
 is read. Each sample is written alone, as a half word through the bit mask.
 
-The H and V samples of a pair go into separate write queues (H 8 entries, V
-24 entries), so each bank writes in its own free cycles. A bank is read once
-every two steps during its half of the slot, which leaves 3N/2 of every 2N
-cycles free against the N writes needed. In steady state the V writes lag the
-V reads of the same address by up to 32 cycles, which the V queue absorbs.
+The H and V samples of a pair go into separate write queues, so each bank
+writes in its own free cycles. A bank is read once every two steps during its
+half of the slot, which leaves 3N/2 of every 2N cycles free against the N
+writes needed. In steady state the first V write of a row pair waits up to N
+cycles for the V read of its address, and at N = 32 the H writes lag as well,
+because a row holds more gates than a slot has pulse pairs. The queues hold
+H = 14 + L and V = 10 + N/2 + L entries, with L = max(0, G - N/2) and a
+reserve of five pairs, which is 30 and 42 entries at N = 32. With 8 and 24
+entries at N = 64 the tile took 3,302 cycles in simulation.
 
 Two checks order the reader and the writer of each bank, word by word:
 
