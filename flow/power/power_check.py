@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_check.py : clock tree estimate, power figures and limits
+# ============================================================================
+
+import argparse
+import bisect
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from liberty_models import read_cells  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+
+CLOCK_PERIOD_NS  = 8.70
+SUPPLY_V         = 1.20
+TREE_BUFFER      = 'sg13g2_buf_4'
+TREE_FANOUT      = 8
+BUFFER_SLEW_NS   = 0.10
+CLOCK_WIRE_PF_UM = 1.44812e-4
+STEINER_FACTOR   = 0.7
+
+IDLE_LIMIT       = 0.15
+HALF_LIMIT       = 0.60
+GATED_LIMIT      = 0.90
+ANNOTATED_LIMIT  = 0.95
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+
+def read_run(path):
+    values = {}
+    clock_nets = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == 'clock_net':
+                clock_nets.append({
+                    'name': fields[1],
+                    'kind': fields[2],
+                    'sinks': int(fields[3]),
+                    'pin_cap_pf': float(fields[4]) * 1e12,
+                    'width_um': float(fields[5]),
+                    'height_um': float(fields[6]),
+                    'density': float(fields[7]),
+                })
+            elif fields[0] == 'run':
+                values['run'] = fields[1]
+            else:
+                values[fields[0]] = float(fields[1])
+    values['clock_nets'] = clock_nets
+    return values
+
+
+def bench_result(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    passed = any(line == 'BENCH PASS' for line in lines)
+    window = next((line for line in lines if line.startswith('POWER window')), '')
+    match = re.search(r'(\d+) cycles', window)
+    return passed, int(match.group(1)) if match else 0
+
+
+def interpolate(index_1, index_2, values, x, y):
+    def bracket(axis, value):
+        position = min(max(bisect.bisect_left(axis, value), 1), len(axis) - 1)
+        low, high = axis[position - 1], axis[position]
+        return position - 1, position, (value - low) / (high - low)
+
+    i0, i1, fx = bracket(index_1, x)
+    j0, j1, fy = bracket(index_2, y)
+    top = values[i0][j0] * (1 - fy) + values[i0][j1] * fy
+    bottom = values[i1][j0] * (1 - fy) + values[i1][j1] * fy
+    return top * (1 - fx) + bottom * fx
+
+
+class TreeBuffer:
+    def __init__(self, liberty):
+        cell = read_cells(liberty, {TREE_BUFFER})[TREE_BUFFER]
+        self.leakage_w = float(cell.attr('cell_leakage_power')) * 1e-12
+        pins = {pin.args[0]: pin for pin in cell.children('pin')}
+        self.input_pf = float(pins['A'].attr('capacitance'))
+        power = pins['X'].children('internal_power')[0]
+        self.tables = []
+        for kind in ('rise_power', 'fall_power'):
+            table = power.children(kind)[0]
+            index_1 = [float(value) for value in table.children('index_1')[0].args[0].split(',')]
+            index_2 = [float(value) for value in table.children('index_2')[0].args[0].split(',')]
+            rows = [[float(value) for value in row.split(',')] for row in table.children('values')[0].args]
+            self.tables.append((index_1, index_2, rows))
+
+    def energy_pj(self, load_pf):
+        # Mean internal energy of one output transition
+        return sum(interpolate(*table, BUFFER_SLEW_NS, load_pf) for table in self.tables) / 2
+
+
+# ----------------------------------------------------------------------------
+# Clock tree estimate
+# ----------------------------------------------------------------------------
+
+
+def tree_estimate(net, buffer):
+    sinks = net['sinks']
+    buffers = 0
+    level = sinks
+    while level > TREE_FANOUT:
+        level = math.ceil(level / TREE_FANOUT)
+        buffers += level
+
+    # Steiner length per level, summed as a geometric series over the levels
+    area = max(net['width_um'], 1.0) * max(net['height_um'], 1.0)
+    series = 1.0 / (1.0 - 1.0 / math.sqrt(TREE_FANOUT))
+    wire_um = max(STEINER_FACTOR * math.sqrt(sinks * area) * series, net['width_um'] + net['height_um'])
+    wire_pf = wire_um * CLOCK_WIRE_PF_UM
+
+    # A port-driven net has no driving cell, so its sink pins are not in the report
+    added_pf = wire_pf + buffers * buffer.input_pf
+    if net['kind'] == 'port':
+        added_pf += net['pin_cap_pf']
+
+    density = net['density']
+    switching_w = 0.5 * added_pf * 1e-12 * SUPPLY_V ** 2 * density
+    internal_w = 0.0
+    if buffers:
+        load_pf = (wire_pf + net['pin_cap_pf'] + buffers * buffer.input_pf) / buffers
+        internal_w = buffers * buffer.energy_pj(load_pf) * 1e-12 * density
+    leakage_w = buffers * buffer.leakage_w
+    return {
+        'buffers': buffers,
+        'wire_um': wire_um,
+        'internal_w': internal_w,
+        'switching_w': switching_w,
+        'leakage_w': leakage_w,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+
+def figures(values, buffer):
+    tree = {'buffers': 0, 'wire_um': 0.0, 'internal_w': 0.0, 'switching_w': 0.0, 'leakage_w': 0.0}
+    for net in values['clock_nets']:
+        for key, value in tree_estimate(net, buffer).items():
+            tree[key] += value
+
+    internal = values['total_internal'] - values['macro_internal'] + tree['internal_w']
+    switching = values['total_switching'] - values['macro_switching'] + tree['switching_w']
+    leakage = values['total_leakage'] - values['macro_leakage'] + tree['leakage_w']
+    tree_w = tree['internal_w'] + tree['switching_w'] + tree['leakage_w']
+    total = internal + switching + leakage
+    pins = values['annotated_pins'] + values['unannotated_pins']
+    return {
+        'total_mw': total * 1e3,
+        'internal_mw': internal * 1e3,
+        'switching_mw': switching * 1e3,
+        'leakage_mw': leakage * 1e3,
+        'clock_mw': (values['clock_total'] + tree_w) * 1e3,
+        'tree_mw': tree_w * 1e3,
+        'tree_buffers': tree['buffers'],
+        'tree_wire_mm': tree['wire_um'] / 1e3,
+        'macro_mw': values['macro_total'] * 1e3,
+        'energy_pj': total * CLOCK_PERIOD_NS * 1e3,
+        'annotated': values['annotated_pins'] / pins if pins else 0.0,
+        'flops': int(values['flops']),
+        'gated_flops': int(values['gated_flops']),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--sustained', required=True, help='power results and bench log, comma separated')
+    parser.add_argument('--half', required=True)
+    parser.add_argument('--idle', required=True)
+    parser.add_argument('--output', required=True)
+    args = parser.parse_args()
+
+    buffer = TreeBuffer(args.liberty)
+    runs = {}
+    failures = []
+    for name in ('sustained', 'half', 'idle'):
+        results, log = getattr(args, name).split(',')
+        values = read_run(results)
+        runs[name] = figures(values, buffer)
+        passed, cycles = bench_result(log)
+        runs[name]['bench'] = 'pass' if passed else 'FAIL'
+        runs[name]['cycles'] = cycles
+        runs[name]['source'] = values.get('run', '?')
+        if not passed:
+            failures.append(f'bench run {name} did not pass on the netlist')
+        if runs[name]['annotated'] < ANNOTATED_LIMIT:
+            failures.append(f'{name}: {runs[name]["annotated"]:.1%} of pins annotated, below {ANNOTATED_LIMIT:.0%}')
+
+    sustained = runs['sustained']['total_mw']
+    idle_ratio = runs['idle']['total_mw'] / sustained
+    half_ratio = runs['half']['total_mw'] / sustained
+    gated_share = runs['sustained']['gated_flops'] / runs['sustained']['flops']
+    if idle_ratio > IDLE_LIMIT:
+        failures.append(f'idle/sustained {idle_ratio:.1%} is above {IDLE_LIMIT:.0%}')
+    if half_ratio > HALF_LIMIT:
+        failures.append(f'half/sustained {half_ratio:.1%} is above {HALF_LIMIT:.0%}')
+    if gated_share < GATED_LIMIT:
+        failures.append(f'{gated_share:.1%} of flops gated, below {GATED_LIMIT:.0%}')
+
+    # Report
+    rows = [
+        ('activity file of run', 'source', '{}'),
+        ('bench result', 'bench', '{}'),
+        ('window cycles', 'cycles', '{}'),
+        ('pins annotated', 'annotated', '{:.1%}'),
+        ('total (mW)', 'total_mw', '{:.3f}'),
+        ('internal (mW)', 'internal_mw', '{:.3f}'),
+        ('switching (mW)', 'switching_mw', '{:.3f}'),
+        ('leakage (mW)', 'leakage_mw', '{:.3f}'),
+        ('clock (mW)', 'clock_mw', '{:.3f}'),
+        ('  of which tree estimate (mW)', 'tree_mw', '{:.3f}'),
+        ('tree buffers', 'tree_buffers', '{}'),
+        ('tree wire (mm)', 'tree_wire_mm', '{:.1f}'),
+        ('energy per cycle (pJ)', 'energy_pj', '{:.1f}'),
+        ('SRAM macros (mW)', 'macro_mw', '{:.3f}'),
+    ]
+    lines = [f'{"Figure":<32}{"sustained":>12}{"half":>12}{"idle":>12}']
+    for label, key, form in rows:
+        lines.append(f'{label:<32}' + ''.join(f'{form.format(runs[run][key]):>12}' for run in ('sustained', 'half', 'idle')))
+    lines.append('')
+    lines.append(f'{"idle / sustained":<32}{idle_ratio:>12.1%}   limit {IDLE_LIMIT:.0%}')
+    lines.append(f'{"half / sustained":<32}{half_ratio:>12.1%}   limit {HALF_LIMIT:.0%}')
+    lines.append(f'{"flops behind clock gates":<32}{gated_share:>12.1%}   '
+                 f'{runs["sustained"]["gated_flops"]} of {runs["sustained"]["flops"]}, limit {GATED_LIMIT:.0%}')
+    lines.append('')
+    lines.extend(f'FAIL {failure}' for failure in failures)
+    lines.append('POWER FAIL' if failures else 'POWER PASS')
+    text = '\n'.join(lines) + '\n'
+    with open(args.output, 'w') as handle:
+        handle.write(text)
+    print(text, end='')
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == '__main__':
+    main()
