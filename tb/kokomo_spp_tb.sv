@@ -17,8 +17,8 @@ module kokomo_spp_tb;
     localparam int LATENCY_MAX  = 2400;
     localparam int TILE_CYCLES  = 2048;
 
-    localparam int BEAT_DEPTH   = 20480;
-    localparam int WORD_DEPTH   = 16384;
+    localparam int BEAT_DEPTH   = 131072;
+    localparam int WORD_DEPTH   = 65536;
     localparam int LAYOUT_DEPTH = 512;
     localparam int QUEUE_DEPTH  = 256;
     localparam int RANGE_DEPTH  = 64;
@@ -42,12 +42,27 @@ module kokomo_spp_tb;
     // A transfer takes about five ring cycles, so this covers two of them
     localparam int CONFIG_SETTLE = 24;
 
+    // Drain resets of reset_core: words taken, cycles with ready low, phase
+    localparam int  RESET_ROUNDS = 8;
+    localparam int  CUT_WORDS [RESET_ROUNDS] = '{1, 300, 37, 700, 1000, 100, 530, 1020};
+    localparam int  CUT_HOLD  [RESET_ROUNDS] = '{0, 500, 0, 2000, 0, 64, 0, 300};
+    localparam real CUT_PHASE [RESET_ROUNDS] = '{0.13, 0.29, 0.41, 0.57, 0.68, 0.79, 0.86, 0.95};
+
+    // Stall pattern of the backpressure burst, in cycles
+    localparam int  STALL_LOW  [4] = '{1500, 900, 2600, 300};
+    localparam int  STALL_HIGH [4] = '{700, 131, 1100, 57};
+
+    // Idle cycles of the tail run between the last beat of one tile and the next
+    localparam int  TAIL_GAPS = 21;
+    localparam int  TAIL_GAP [TAIL_GAPS] = '{0, 3, 9, 17, 26, 36, 47, 59, 64, 72, 86, 101, 117,
+                                              128, 134, 152, 171, 191, 260, 400, 600};
+
     // Sweep steps add 7.3 ns to a ring period so that the clk phase moves too
     localparam real SWEEP_STEP = RING_PERIOD + 7.3;
 
     typedef enum int {PACE_FULL, PACE_PAIR2, PACE_PAIR4, PACE_BUBBLES} pace_t;
     typedef enum int {PT_STREAM, PT_LONG, PT_GAPS} pt_mode_t;
-    typedef enum int {READY_HIGH, READY_RANDOM} ready_mode_t;
+    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
 
     // ========================================================================
     // Design under test
@@ -305,6 +320,8 @@ module kokomo_spp_tb;
     int           words_lost;
     bit           latency_check;
     int           latency_worst;
+    bit           isolated_end [WORD_DEPTH];
+    int           isolated_latency;
     bit           result_held;
     logic [32:0]  result_held_word;
 
@@ -398,6 +415,8 @@ module kokomo_spp_tb;
         // Result ready
         if (ready_mode == READY_HIGH) begin
             m_result_tready = 1'b1;
+        end else if (ready_mode == READY_LOW) begin
+            m_result_tready = 1'b0;
         end else begin
             if (ready_run == 0) begin
                 int draw;
@@ -502,6 +521,12 @@ module kokomo_spp_tb;
                         if (latency > latency_worst) latency_worst = latency;
                         if (latency > LATENCY_MAX) begin
                             fail($sformatf("last word %0d cycles after the last beat", latency));
+                        end
+                        if (isolated_end[expect_next] && isolated_latency < 0) begin
+                            isolated_latency = latency;
+                        end else if (isolated_end[expect_next] && latency != isolated_latency) begin
+                            fail($sformatf("isolated tile took %0d cycles, the first took %0d",
+                                           latency, isolated_latency));
                         end
                     end
                 end
@@ -924,6 +949,18 @@ module kokomo_spp_tb;
         expect_words(span);
         start_tiles(span.beat_first, span.beat_count, PACE_BUBBLES);
         wait_words(span.beat_count * 12, "backpressure");
+
+        // Long stalls fill both write queues while the DMA offers every cycle
+        span = segment(1);
+        expect_words(span);
+        start_tiles(span.beat_first, span.beat_count, PACE_FULL);
+        for (int k = 0; expect_pending() && k < 40; k++) begin
+            ready_mode = READY_LOW;
+            repeat (STALL_LOW[k % 4]) @(posedge clk);
+            ready_mode = READY_HIGH;
+            repeat (STALL_HIGH[k % 4]) @(posedge clk);
+        end
+        wait_words(span.beat_count * 3, "backpressure burst");
     endtask
 
     task automatic test_malformed();
@@ -936,6 +973,35 @@ module kokomo_spp_tb;
         start_tiles(span.beat_first, span.beat_count, PACE_FULL);
         wait_words(span.beat_count * 3 + LATENCY_MAX, "malformed");
         wait_status(32'(malformed_expected) << 8, 32'h0000_FFFF, 40, "malformed count");
+    endtask
+
+    // A reset cuts the drain after the given number of words, with ready held
+    // low for hold cycles first so that the back end stops with a full FIFO.
+    task automatic reset_during_drain(input segment_t span, input int words, input int hold,
+                                      input real phase);
+        int limit;
+        real asserted;
+        expect_words(span);
+        start_tiles(span.beat_first, span.beat_count, PACE_FULL);
+        limit = cycle + span.beat_count * 3 + LATENCY_MAX;
+        while (expect_next < span.word_first + words && cycle < limit) @(posedge clk);
+        if (expect_next < span.word_first + words) fail("no words before the drain reset");
+
+        if (hold > 0) begin
+            ready_mode = READY_LOW;
+            repeat (hold) @(posedge clk);
+        end
+        #(reset_start($realtime + phase * period_ns, 0.0) - $realtime);
+        $display("core reset at word %0d of the dwell, ready low for %0d cycles",
+                 expect_next - span.word_first, hold);
+        asserted = $realtime;
+        assert_resets(1'b1, 1'b0);
+
+        while ($realtime - asserted < RESET_MIN_NS) @(posedge clk);
+        @(negedge clk);
+        ready_mode = READY_HIGH;
+        rst_n      = 1'b1;
+        repeat (4) @(posedge clk);
     endtask
 
     task automatic test_reset_core();
@@ -995,6 +1061,15 @@ module kokomo_spp_tb;
         read_back(next.blocks, next.scale, "after the core reset");
         wait_status(32'h0, 32'h0000_FFFF, 40, "after the core reset");
         wait_words(next.beat_count * 3 + LATENCY_MAX, "reset_core");
+
+        // Resets while a dwell's words leave, some with the result FIFO full
+        for (int k = 0; k < RESET_ROUNDS; k++) begin
+            reset_during_drain(segment(3 + k), CUT_WORDS[k], CUT_HOLD[k], CUT_PHASE[k]);
+        end
+
+        // The dwell after the last reset must come out whole
+        run_tiles(segment(3 + RESET_ROUNDS), "after the drain resets");
+        if (segment_count != 4 + RESET_ROUNDS) fail("reset_core case has a different segment count");
     endtask
 
     task automatic ring_reset_during_traffic(input string what);
@@ -1177,11 +1252,31 @@ module kokomo_spp_tb;
 
     task automatic test_tail();
         segment_t span;
+        int single;
         load_case("tail");
-        for (int k = 0; k < segment_count; k++) begin
+        single = segment_count - TAIL_GAPS;
+
+        // Every tile that finds the back end stopped must take as long as the
+        // first one did, because nothing of the previous tile may remain.
+        for (int k = 0; k < single; k++) begin
             span = segment(k);
+            isolated_end[span.word_first + span.word_count - 1] = span.beat_count == TILE_BEATS;
             apply_config(span.blocks, span.scale);
-            run_tiles(span, $sformatf("tail tile %0d", k));
+            run_tiles(span, $sformatf("tail segment %0d", k));
+            repeat (300) @(posedge clk);
+        end
+
+        // The second tile of a pair ends in or after the empty slots of the first
+        for (int k = 0; k < TAIL_GAPS; k++) begin
+            span = segment(single + k);
+            isolated_end[span.word_first + span.word_count / 2 - 1] = 1'b1;
+            apply_config(span.blocks, span.scale);
+            expect_words(span);
+            start_tiles(span.beat_first, TILE_BEATS, PACE_PAIR2);
+            wait_beats(span.beat_first + TILE_BEATS, "gap sweep");
+            repeat (TAIL_GAP[k]) @(posedge clk);
+            start_tiles(span.beat_first + TILE_BEATS, TILE_BEATS, PACE_PAIR2);
+            wait_words(2 * TILE_CYCLES + LATENCY_MAX, $sformatf("gap of %0d cycles", TAIL_GAP[k]));
             repeat (300) @(posedge clk);
         end
         $display("FIGURE result_latency %0d", latency_worst);
@@ -1244,6 +1339,8 @@ module kokomo_spp_tb;
         words_lost         = 0;
         latency_check      = 1'b1;
         latency_worst      = 0;
+        isolated_latency   = -1;
+        foreach (isolated_end[k]) isolated_end[k] = 1'b0;
         result_held        = 1'b0;
         ring_quiet         = 3;
         ring_open_cycle    = 0;
@@ -1281,14 +1378,14 @@ module kokomo_spp_tb;
         else if (test_name == "half") watchdog_cycles = 30000;
         else if (test_name == "idle") watchdog_cycles = 8000;
         else if (test_name == "accum16") watchdog_cycles = 60000;
-        else if (test_name == "backpressure") watchdog_cycles = 40000;
+        else if (test_name == "backpressure") watchdog_cycles = 120000;
         else if (test_name == "malformed") watchdog_cycles = 40000;
-        else if (test_name == "reset_core") watchdog_cycles = 30000;
+        else if (test_name == "reset_core") watchdog_cycles = 90000;
         else if (test_name == "reset_ring") watchdog_cycles = 40000;
         else if (test_name == "reset_min") watchdog_cycles = 90000;
         else if (test_name == "ring") watchdog_cycles = 20000;
         else if (test_name == "passthrough") watchdog_cycles = 8000;
-        else if (test_name == "tail") watchdog_cycles = 30000;
+        else if (test_name == "tail") watchdog_cycles = 300000;
         else begin
             watchdog_cycles = 0;
             fail({"unknown test ", test_name});

@@ -28,6 +28,8 @@ LAYOUT_MAGIC   = 0x53505043
 DEFAULT_BLOCKS = 1
 DEFAULT_SCALE  = 8
 SEED           = 5350
+RESET_ROUNDS   = 8
+TAIL_GAPS      = 21
 
 
 # ============================================================================
@@ -155,6 +157,11 @@ def noise_tile(rng):
     return tile_from_echoes(rng, echoes, random_headers(rng, TURN // 2))
 
 
+def faint_tile(rng):
+    echoes = [Echo(noise=rng.uniform(0.3, 2.5)) for _ in range(GATES)]
+    return tile_from_echoes(rng, echoes, random_headers(rng))
+
+
 def full_scale_tile(rng):
     # Every pulse steps one octant, so every gate meets all eight of them
     corners = [(-32768, -32768), (32767, 32767), (32767, -32768), (-32768, 32767),
@@ -190,6 +197,20 @@ def phase_edge_tile(rng):
                    rho=rng.uniform(0.95, 0.999), noise=rng.uniform(0.5, 4.0))
               for _ in range(GATES)]
     return tile_from_echoes(rng, echoes, headers)
+
+
+def correlated_tile(rng):
+    # Amplitudes span the whole range and the phase of V turns once over the gates
+    amplitudes = [2.0 * 1.33 ** g for g in range(GATES)]
+    rng.shuffle(amplitudes)
+    echoes = []
+    for g in range(GATES):
+        echoes.append(Echo(amplitude=amplitudes[g],
+                           doppler=rng.uniform(-FFT_POINTS / 2, FFT_POINTS / 2),
+                           zdr_db=rng.uniform(-8.0, 8.0), rho=rng.choice([0.6, 0.9, 0.99, 1.0]),
+                           phidp=2.0 * math.pi * (g + rng.random()) / GATES,
+                           noise=rng.choice([0.0, 0.5, 2.0])))
+    return tile_from_echoes(rng, echoes, random_headers(rng))
 
 
 def dwell_tiles(rng, count, clip_block):
@@ -318,6 +339,12 @@ def case_half(rng):
     model = processor(2, 0)
     tiles = [weather_tile(rng, 20.0, 600.0, (1.0, 12.0)) for _ in range(4)]
     case.segment(case.add_tiles(model, tiles), 2, 0)
+
+    # Faint noise at a small shift leaves cross sums of a few LSB, where every
+    # bit of the correlation magnitude's squares reaches the result
+    model.set_config(4, 2)
+    tiles = [faint_tile(rng) for _ in range(4)]
+    case.segment(case.add_tiles(model, tiles), 4, 2)
     return case
 
 
@@ -334,6 +361,10 @@ def case_backpressure(rng):
     case = Case("backpressure")
     model = processor()
     tiles = [weather_tile(rng) for _ in range(3)]
+    case.segment(case.add_tiles(model, tiles), DEFAULT_BLOCKS, DEFAULT_SCALE)
+
+    # Full-rate burst against a stalled result stream
+    tiles = [weather_tile(rng) for _ in range(4)]
     case.segment(case.add_tiles(model, tiles), DEFAULT_BLOCKS, DEFAULT_SCALE)
     return case
 
@@ -372,6 +403,11 @@ def case_reset_core(rng):
 
     model.reset_core()
     case.segment(case.add_tiles(model, [weather_tile(rng) for _ in range(2)]), 2, 6)
+
+    # Dwells cut by resets while their words leave, and one that completes
+    for _ in range(RESET_ROUNDS + 1):
+        model.reset_core()
+        case.segment(case.add_tiles(model, [weather_tile(rng) for _ in range(2)]), 2, 6)
     return case
 
 
@@ -415,6 +451,16 @@ def case_tail(rng):
     tiles = [weather_tile(rng), noise_tile(rng), full_scale_tile(rng), phase_edge_tile(rng)]
     for tile in tiles:
         case.segment(case.add_tiles(processor(), [tile]), DEFAULT_BLOCKS, DEFAULT_SCALE)
+
+    # Correlated tones under the largest product shift, alone and over 16 blocks
+    for blocks, scale, count in ((1, 16, 1), (1, 12, 1), (16, 16, 16)):
+        tiles = [correlated_tile(rng) for _ in range(count)]
+        case.segment(case.add_tiles(processor(blocks, scale), tiles), blocks, scale)
+
+    # Tile pairs for the gap sweep of the bench
+    for _ in range(TAIL_GAPS):
+        tiles = [weather_tile(rng) for _ in range(2)]
+        case.segment(case.add_tiles(processor(), tiles), DEFAULT_BLOCKS, DEFAULT_SCALE)
     return case
 
 
