@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_checks.sh : function, flow and floorplan checks through placement
+# ============================================================================
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+# A failed step does not stop the later ones, so that one run shows every
+# fault; the script still fails at the end.
+failed=()
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if ! "$@"; then
+        failed+=("$name")
+    fi
+}
+
+step model    python3 tests/test_model.py
+step tables   python3 model/gen_tables.py --check
+step function signoff run signoff/kokomo_spp.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step flow     make place check-place picture
+
+if [[ -f build/kokomo_spp/5_place.odb ]]; then
+    step early     signoff run signoff/kokomo_spp.toml --early build/kokomo_spp/5_place.odb --out build/signoff/ci_early
+    step floorplan make check-floorplan
+else
+    failed+=(early floorplan)
+fi
+
+if (( ${#failed[@]} > 0 )); then
+    echo "failed: ${failed[*]}"
+    exit 1
+fi
+echo "ci: every check passed"
