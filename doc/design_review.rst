@@ -71,7 +71,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - the cell split is below the multipliers' structural minimum
      - serious
      - split re-derived from the first synthesis, FFT_POINTS chosen from it
-     - cell counts by unit at the first synthesis (specification 11)
+     - cell counts by unit at the first synthesis (specification 12)
    * - DR-08
      - a 256-entry table lacks the full-scale entry, and a saturating phase
        rounding turns almost one turn into 1023/1024

@@ -561,3 +561,62 @@ The ratios are checked directly on the placed netlist, with an estimate of
 the clock tree included, from the switching activity of the sustained, half
 and idle runs of the testbench. The idle ratio is not replaced by a fixed
 sustained figure, because a fixed figure can pass an idle floor above 15%.
+
+12. Size
+========
+
+The first synthesis (flow script, delay-oriented mapping, buffers and ties
+left out) gave 92,205 cells at N = 64 and 91,059 at N = 32, against the
+plan's estimate of 33,000 to 37,000. N = 32 comes nearest the estimate, so
+``FFT_POINTS`` is 32. At N = 128 the H spectrum needs 128 words, which the
+64x64 macro does not hold, so that length is not supported. The counts by unit
+are given in the following table.
+
+======================  ========  ==========  ========
+Unit                    plan      cells       flops
+======================  ========  ==========  ========
+spp_recohere            8,000     22,746      1,576
+spp_corner_turn         1,500     7,419       2,936
+spp_fft                 10,000    21,829      2,040
+spp_cross_spectral      9,000     25,283      1,285
+spp_accumulator         3,000     3,657       930
+spp_moments             3,000     8,486       645
+other units             2,500     1,642       861
+======================  ========  ==========  ========
+
+The multipliers are sliced into short carry chains to meet 8.70 ns at the
+slow corner, and the write queues and FFT delay lines are flops, which the
+plan did not count.
+
+13. Floorplan
+=============
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the
+macro area, over the core area, and is 54% at the floorplan. With 1.390 mm^2
+of standard cells and 0.951 mm^2 of macros the core is 4.35 mm^2, which at
+1.6:1 gives the outline in the following table.
+
+=====================  ============================
+Figure                 Value
+=====================  ============================
+core                   2637.12 x 1648.08 um
+die                    2677.44 x 1693.44 um
+core margin            20.16 um (x), 22.68 um (y)
+macro halo             20 um
+gap between banks      40 um, soft blockage
+accumulate channel     150 um
+west strip             1007.68 um wide, no macro
+middle band            799 um high
+=====================  ============================
+
+The corner-turn banks sit side by side at the east end of the north edge with
+their pins facing south. The accumulator banks form a stack at the east end of
+the south edge: u_acc0 and u_acc1 at the bottom facing north into the
+accumulate channel, u_acc2 and u_acc3 above it facing south, and u_spectrum
+on top facing north. The tile, result, clock, reset and scan pins lie on the
+north edge in the west strip, the pass-through input on the west edge and its
+output on the east edge at mid-height (Metal3), and the ring pins on the south
+edge. Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 and
+TopMetal1 straps of 2.2 um at a 75.6 um pitch (TopMetal1 carries the block's
+supply pins), and Metal5 straps at a 20.16 um pitch over the macros, joining
+their Metal4 supply pins.

@@ -9,17 +9,12 @@ Kokomo-SPP placed-netlist power
 1. Result
 =========
 
-The placed netlist at N = 32 meets the three power limits of the Kokomo-SPP
-design specification (section 11). Idle power is 9.9% of sustained power,
-half-load power is 55.0%, and 99.5% of the flops sit behind an
-``spp_clock_gate``. All three bench runs pass on the netlist.
-
-The netlist was synthesized and placed by the team's flow scripts from the RTL
-of commit 4fd1b7f in a scratch build. The placement database is the one
-written after detailed placement, because ``check_placement`` crashed in that
-run (section 4). Every figure below comes from that database, with the
-Liberty views at typ_1p20V_25C, and from the activity of the run named in
-the column head.
+Run W1 took the placed database of run P2 (``make ci`` in a clean clone of
+commit 75752ea, FFT_POINTS = 32) through ``make power-placed``. The placed
+netlist meets the three power limits of the Kokomo-SPP design specification
+(section 11): idle power is 9.8% of sustained power, half-load power is
+54.9%, and 99.4% of the flops sit behind an ``spp_clock_gate``. All three
+bench runs pass on the netlist. The Liberty views are at typ_1p20V_25C.
 
 The standard-cell figures per run are given in the following table. The
 clock figure holds the clock gates and the clock tree estimate of section 2.4,
@@ -30,14 +25,14 @@ Figure                          sustained   half        idle
 ==============================  ==========  ==========  ==========
 window (cycles)                 8,192       8,192       3,072
 pins annotated from the VCD     100.0%      100.0%      100.0%
-total (mW)                      69.90       38.41       6.90
-internal (mW)                   42.60       23.09       3.07
-switching (mW)                  27.29       15.31       3.81
+total (mW)                      71.01       39.01       6.97
+internal (mW)                   42.89       23.27       3.13
+switching (mW)                  28.10       15.72       3.83
 leakage (mW)                    0.018       0.018       0.018
-clock (mW)                      10.92       6.52        2.04
-clock tree estimate (mW)        8.10        4.86        1.58
-energy per cycle (pJ)           608.1       334.2       60.0
-SRAM macros (mW)                22.52       6.75        0.002
+clock (mW)                      11.44       6.76        2.03
+clock tree estimate (mW)        8.60        5.09        1.57
+energy per cycle (pJ)           617.8       339.4       60.7
+SRAM macros (mW)                22.52       6.66        0.002
 ==============================  ==========  ==========  ==========
 
 The checks against the limits are given in the following table.
@@ -45,15 +40,16 @@ The checks against the limits are given in the following table.
 ==========================  ==========  =========
 Check                       Result      Limit
 ==========================  ==========  =========
-idle / sustained            9.9%        <= 15%
-half / sustained            55.0%       <= 60%
-flops behind a clock gate   99.5%       >= 90%
+idle / sustained            9.8%        <= 15%
+half / sustained            54.9%       <= 60%
+flops behind a clock gate   99.4%       >= 90%
 ==========================  ==========  =========
 
-The gated count is 10,158 of 10,208 flops. The idle floor of 60.0 pJ per
-cycle lies inside the expected 55 to 75 pJ. Sustained power is 69.9 mW, which
-is above the 42 to 58 mW that the specification expects. The idle ratio
-holds regardless, because the idle floor is low.
+The gated count is 10,216 of 10,273 flops. The idle floor of 60.7 pJ per
+cycle lies inside the expected 55 to 75 pJ. Sustained power is 71.0 mW, which
+is above the 42 to 58 mW that the specification expects, and the idle ratio
+holds with room. An earlier run of the same step on a scratch placement of
+commit 4fd1b7f gave 9.9% and 55.0%.
 
 2. Method
 =========
@@ -174,9 +170,9 @@ reported ``idle/sustained 1013.6% is above 15%`` and
 ``half/sustained 557.0% is above 60%`` and ended in ``POWER FAIL`` with exit
 status 1.
 
-``check_placement`` crashed with signal 11 in the place step on the N = 32
-design, with and without ``-verbose``. The database written just before it
-was used, so the legality of this placement is unchecked.
+In the earlier scratch run ``check_placement`` crashed with signal 11, and
+the database written just before it was used. In run P2 the place step,
+``check_placement`` included, completed.
 
 Placement names each extra tie cell and its net alike (for example
 ``_000002__tie1``). Verilog does not allow that, and Verilator stops on it.
@@ -189,8 +185,7 @@ were 8.3% and 55.5%. The script rejects such a run.
 
 The following are not covered. Glitches are not counted in zero-delay
 simulation. Parasitics are placement estimates, not extraction. The clock
-tree is an estimate until CTS runs. The RTL has changed since commit 4fd1b7f,
-so the figures must be taken again on the flow's own placement.
+tree is an estimate until CTS runs.
 
 5. Repeating the run
 ====================

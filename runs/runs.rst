@@ -1,0 +1,30 @@
+.. ==========================================================================
+.. runs.rst : table of Kokomo-SPP runs
+.. ==========================================================================
+
+====================
+Kokomo-SPP run table
+====================
+
+1. Runs
+=======
+
+Every run that decided something is listed in the following table. Slack is
+setup at the slow corner (1.08 V, 125 C) with the functional SDC, 5% derates
+and 0.26 ns uncertainty, on placement parasitics with ideal clocks. Hold,
+overflow and DRC need a clock tree and routing, which no run has reached.
+
+=====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
+Run    Commit       Stage        WNS ns    TNS ns    Hold    Overflow  DRC    Area um2        Record
+=====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
+S1     4fd1b7f      synthesis    .         .         .       .         .      1,240,626       first_synthesis.rst
+P1     scratch      placement    +0.593    0         .       .         .      1,273,952       placement_p2.rst
+P2     75752ea      placement    +0.736    0         .       .         .      2,424,661       placement_p2.rst
+M1     75752ea      bench        .         .         .       .         .      .               mutants_m1.rst
+W1     75752ea      placement    .         .         .       .         .      .               power_placed.rst
+=====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
+
+Area is the standard-cell area of the synthesized netlist (S1, P1) or the
+placed design area that OpenROAD reports, macros included (P2). P1 was a
+scratch placement of the RTL at FFT_POINTS = 64, before the length was set.
+A dot means that the run gives no such figure.
