@@ -12,7 +12,7 @@ Run P2: trial netlist through placement
 The whole design at FFT_POINTS = 32, with scan flops and clock gates, was
 synthesized and placed by ``make ci`` in a clean clone of commit 75752ea. CI
 passed in 11 minutes. The placed setup slack at the slow corner meets the
-8.70 ns period with margin, so no RTL path had to be cut for this milestone.
+8.70 ns period with margin, so no RTL path had to be cut at this stage.
 The figures are given in the following table.
 
 ==============================  ==========================================
