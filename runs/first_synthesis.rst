@@ -2,9 +2,9 @@
 .. first_synthesis.rst : first synthesis, cell counts and FFT length
 .. ==========================================================================
 
-=====================================
+======================================
 Run S1: first synthesis and FFT_POINTS
-=====================================
+======================================
 
 1. Purpose
 ==========
@@ -42,18 +42,18 @@ are compared with the plan's split in the following table. The other units
 are the tile input, result output, pass-through, ring node, register copy and
 reset synchronizers.
 
-======================  ========  ==========  ========  ========
-Unit                    plan      cells       area um2  flops
-======================  ========  ==========  ========  ========
-spp_recohere            8,000     22,746      268,331   1,576
-spp_corner_turn         1,500     7,419       185,332   2,936
-spp_fft                 10,000    21,829      276,813   2,040
-spp_cross_spectral      9,000     25,283      288,727   1,285
-spp_accumulator         3,000     3,657       69,055    930
-spp_moments             3,000     8,486       102,512   645
-other units             2,500     1,642       49,856    861
-total                   37,000    91,062      1,240,626 10,273
-======================  ========  ==========  ========  ========
+======================  ========  ==========  ==========  ========
+Unit                    plan      cells       area um2    flops
+======================  ========  ==========  ==========  ========
+spp_recohere            8,000     22,746      268,331     1,576
+spp_corner_turn         1,500     7,419       185,332     2,936
+spp_fft                 10,000    21,829      276,813     2,040
+spp_cross_spectral      9,000     25,283      288,727     1,285
+spp_accumulator         3,000     3,657       69,055      930
+spp_moments             3,000     8,486       102,512     645
+other units             2,500     1,642       49,856      861
+total                   37,000    91,062      1,240,626   10,273
+======================  ========  ==========  ==========  ========
 
 3.1 Why the units exceed the plan
 ---------------------------------

@@ -2,9 +2,9 @@
 .. placement_p2.rst : trial placement and its timing
 .. ==========================================================================
 
-=====================================
+=======================================
 Run P2: trial netlist through placement
-=====================================
+=======================================
 
 1. Result
 =========
