@@ -1,0 +1,18 @@
+# ============================================================================
+# stitch.mk : scan chains stitched on the placed design
+# ============================================================================
+
+.PHONY: stitch
+
+stitch: $(BUILD_DIR)/6_stitch.odb
+
+$(STAMPS)/stitch: $(BUILD_DIR)/5_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_place.odb flow/stitch.tcl $(CONFIG))
+
+$(BUILD_DIR)/6_stitch.odb: $(STAMPS)/stitch
+	$(call run,6_stitch,$(OPENROAD) flow/stitch.tcl)
+
+.PHONY: scan-shift
+
+scan-shift: $(BUILD_DIR)/6_stitch.odb
+	STITCH_ODB=$(BUILD_DIR)/6_stitch.odb tests/scan/run_shift.sh

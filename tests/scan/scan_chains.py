@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_chains.py : trace or break scan chains in a netlist
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r'^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', re.M | re.S)
+PIN      = re.compile(r'\.(\w+)\((.*?)\)\s*(?:,|$)', re.S)
+ASSIGN   = re.compile(r'^\s*assign\s+scan_out\[(\d+)\]\s*=\s*(.*?)\s*;', re.M)
+
+
+def read_cells(text):
+    cells = {}
+    for match in INSTANCE.finditer(text):
+        pins = {name: net.strip() for name, net in PIN.findall(match.group(3))}
+        cells[match.group(2)] = (match.group(1), pins, match.start(3), match.end(3))
+    return cells
+
+
+def trace(cells, chains):
+    # Each scan data net leads to exactly one flop, or to a lockup latch
+    readers = {}
+    for name, (master, pins, *_) in cells.items():
+        if 'SCD' in pins:
+            readers.setdefault(pins['SCD'], []).append(name)
+        elif master.startswith('sg13g2_dllrq'):
+            readers.setdefault(pins['D'], []).append(name)
+
+    paths = []
+    for chain in range(chains):
+        net  = f'scan_in[{chain}]'
+        path = []
+        while net in readers:
+            if len(readers[net]) != 1:
+                sys.exit(f'chain {chain}: net {net} feeds {len(readers[net])} scan inputs')
+            name = readers[net][0]
+            path.append(name)
+            if len(path) > len(cells):
+                sys.exit(f'chain {chain}: loop at {name}')
+            net = cells[name][1]['Q']
+        paths.append((path, net))
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--chains', type=int, default=4)
+    parser.add_argument('--break-chain', type=int)
+    parser.add_argument('--output')
+    args = parser.parse_args()
+
+    text  = open(args.netlist).read()
+    cells = read_cells(text)
+    ends  = {int(chain): net for chain, net in ASSIGN.findall(text)}
+    paths = trace(cells, args.chains)
+
+    failed = False
+    for chain, (path, last_net) in enumerate(paths):
+        flops   = sum(1 for name in path if 'SCD' in cells[name][1])
+        latches = len(path) - flops
+        closed  = ends.get(chain) == last_net
+        print(f'chain {chain}: {flops} flops, {latches} lockup latches, '
+              f'ends on scan_out[{chain}]: {"yes" if closed else "no"}')
+        failed |= not closed
+
+    # The middle flop's scan input is moved to its predecessor's, which drops
+    # that predecessor from the chain
+    if args.break_chain is not None:
+        path = [name for name in paths[args.break_chain][0] if 'SCD' in cells[name][1]]
+        victim   = path[len(path) // 2]
+        skipped  = path[len(path) // 2 - 1]
+        new_net  = cells[skipped][1]['SCD']
+        old_net  = cells[victim][1]['SCD']
+        start, end = cells[victim][2], cells[victim][3]
+        body = re.sub(r'\.SCD\((.*?)\)', lambda _: f'.SCD({new_net} )', text[start:end], count=1, flags=re.S)
+        open(args.output, 'w').write(text[:start] + body + text[end:])
+        print(f'broken: SCD of {victim} moved from {old_net} to {new_net}')
+
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == '__main__':
+    main()
