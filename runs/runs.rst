@@ -21,6 +21,7 @@ S1     4fd1b7f      synthesis    .         .         .       .         .      1,
 P1     scratch      placement    +0.593    0         .       .         .      1,273,952       placement_p2.rst
 P2     75752ea      placement    +0.736    0         .       .         .      2,424,661       placement_p2.rst
 M1     75752ea      bench        .         .         .       .         .      .               mutants_m1.rst
+C1     75752ea      scan         .         .         .       .         .      .               scan_c1.rst
 W1     75752ea      placement    .         .         .       .         .      .               power_placed.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 

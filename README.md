@@ -19,8 +19,8 @@ and the logic in the west strip and middle band (run P2).
 ## Status
 
 The design is not signed off. RTL, model, testbench, constraints and the flow
-through detailed placement are in place. Scan stitching, the clock tree,
-routing, GDS and the full `signoff run` are not built yet, so the layout,
+through detailed placement are in place, and the scan chains are stitched on
+the placed design. The clock tree, routing, GDS and the full `signoff run` are not built yet, so the layout,
 timing-with-parasitics, DRC, LVS and IR-drop checks have not run.
 
 The targets are compared with measured results in the following table. Every
@@ -41,7 +41,7 @@ are listed in `runs/runs.rst`.
 | Idle / sustained standard-cell power | at most 15% | 9.8% | W1 |
 | Half / sustained standard-cell power | at most 60% | 54.9% | W1 |
 | Flops behind clock gates | at least 90% | 99.4% | W1 |
-| Scan | four chains within 10% | flops replaced, chains not stitched | |
+| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | C1 |
 | Hold, routing, DRC, LVS, IR drop | sign-off | not run | |
 
 Open items stand in `signoff/pending` with their figures.
