@@ -65,6 +65,8 @@ on the placed database and the floorplan check.
 |---|---|
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/kokomo_spp` |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
+| `make stitch` | stitches the four scan chains on the placed design |
+| `make scan-shift` | flushes a pattern through every chain of the stitched netlist |
 | `make early` | `signoff run --early` on the placed database |
 | `make power-placed` | power of the placed netlist from the idle, half-load and sustained runs |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the model |
