@@ -1,0 +1,224 @@
+# ============================================================================
+# cts.tcl : clock tree and post-tree timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+# OpenROAD crashes on a second read_sdc in one session, and the port budgets
+# must be read again once the tree is built. The tree is therefore built in
+# one session (CTS_STEP=tree) and repaired in a fresh one (CTS_STEP=repair).
+set step $::env(CTS_STEP)
+if {$step eq "tree"} {
+    set input_odb $::env(CTS_INPUT)
+} else {
+    set input_odb $build_dir/7_cts_tree.odb
+}
+read_db $input_odb
+
+# ----------------------------------------------------------------------------
+# Corners and parasitics
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Sign-off extracts the slow corner with maximum and the fast corner with
+# minimum RC, about 11% either side of the platform's nominal wire values.
+source $platform_dir/setRC.tcl
+foreach {corner scale} {slow 1.11 fast 0.89} {
+    set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-3 * $scale}] -capacitance [expr {1.73072e-4 * $scale}]
+    set_wire_rc -corner $corner -clock  -resistance [expr {2.48603e-3 * $scale}] -capacitance [expr {1.44812e-4 * $scale}]
+}
+
+set_dont_use $dont_use_cells
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set sram_clock_pin A_CLK
+set max_clock_fanout $max_fanout
+
+if {$step eq "tree"} {
+
+    read_sdc $func_sdc
+
+    # ------------------------------------------------------------------------
+    # SRAM clock pins off the tree
+    # ------------------------------------------------------------------------
+
+    # The tree builder gives macros a tree of their own, which clocks them
+    # well ahead of the flops that feed them. Their clock pins are taken off
+    # the net here and joined to leaves of the register tree below.
+    set block [ord::get_db_block]
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} continue
+        set iterm [$inst findITerm $sram_clock_pin]
+        lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+
+    # ------------------------------------------------------------------------
+    # Tree
+    # ------------------------------------------------------------------------
+
+    # Liberty limits every output to a fanout of 8, clock buffers too, so the
+    # leaf clusters hold at most 8 sinks. Clock gates are sinks of the tree
+    # above them and roots of their own, so each gate is a branch point.
+    clock_tree_synthesis \
+        -root_buf sg13g2_buf_8 \
+        -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+        -sink_clustering_enable \
+        -sink_clustering_size $max_clock_fanout \
+        -sink_clustering_max_diameter 100 \
+        -distance_between_buffers 100 \
+        -apply_ndr none \
+        -dont_use_dummy_load \
+        -repair_clock_nets
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    # ------------------------------------------------------------------------
+    # SRAM clock pins onto register leaves
+    # ------------------------------------------------------------------------
+
+    # Each SRAM takes the nearest leaf that hangs on the port through clock
+    # buffers only and still has room under the fanout limit, so it is
+    # clocked with the free-running registers around it.
+    proc ungated_leaf {net port} {
+        while {1} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    return 1
+                }
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return 0
+            }
+            set inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                return 0
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[string match clknet_leaf_* [$net getName]]} {
+            lappend leaves $net
+        }
+    }
+
+    foreach entry $sram_pins {
+        lassign $entry iterm root_name
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set best      ""
+        set best_dist 0
+        foreach net $leaves {
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            if {$loads >= $max_clock_fanout} continue
+            if {![ungated_leaf $net $root_name]} continue
+            lassign [[[$net getFirstOutput] getInst] getLocation] drive_x drive_y
+            set dist [expr {abs($drive_x - $pin_x) + abs($drive_y - $pin_y)}]
+            if {$best eq "" || $dist < $best_dist} {
+                set best      $net
+                set best_dist $dist
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf of $root_name has room for [[$iterm getInst] getName]"
+        }
+        $iterm connect $best
+        puts [format "SRAM clock %-24s on %-28s %8.1f um" [[$iterm getInst] getName] [$best getName] \
+            [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
+    }
+
+    # The few free-running leaves lie up to 830 um from an SRAM. Clock wires
+    # over 300 um get buffers, where the default length (1,319 um) would
+    # leave those leaves and the long trunks unbuffered.
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length 300
+
+    # ------------------------------------------------------------------------
+    # Legalize and save
+    # ------------------------------------------------------------------------
+
+    detailed_placement
+    check_placement -verbose
+
+    report_cts -out_file $report_dir/cts_tree.rpt
+    write_db $build_dir/7_cts_tree.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean arrival, which is known
+# only now, so the SDC is read in this session for the first time. It must
+# come before any parasitics, because read_sdc crashes OpenROAD once the
+# timing graph has been built.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set hold_margin 0.05
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_last_gasp
+
+# Setup is repaired in the functional mode only. With scan_en free, its
+# input delay from the mean arrival leaves no room against the ring_clk
+# bound, which is not a path in either mode. Hold is repaired with scan_en
+# free so that the shift paths get their delay cells too.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use $delay_cells
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set handle [open $report_dir/cts_timing.rpt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        puts $handle [format "%-6s %-6s wns %9.3f ns   tns %10.3f ns" $corner $check $wns $tns]
+    }
+}
+close $handle
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report_dir/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report_dir/cts_hold_paths.rpt
+report_clock_skew -digits 3 > $report_dir/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+tee -file $report_dir/cts_utilization.rpt -quiet {report_design_area}
+
+write_db $build_dir/7_cts.odb

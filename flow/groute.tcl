@@ -1,0 +1,139 @@
+# ============================================================================
+# groute.tcl : global route of the clocked design
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+read_db $build_dir/7_cts.odb
+
+# ----------------------------------------------------------------------------
+# Corners and constraints
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# read_sdc crashes OpenROAD once the timing graph exists, so it comes first
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Sign-off extracts the slow corner with maximum and the fast corner with
+# minimum RC, about 11% either side of the platform's nominal wire values.
+source $platform_dir/setRC.tcl
+foreach {corner scale} {slow 1.11 fast 0.89} {
+    set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-3 * $scale}] -capacitance [expr {1.73072e-4 * $scale}]
+    set_wire_rc -corner $corner -clock  -resistance [expr {2.48603e-3 * $scale}] -capacitance [expr {1.44812e-4 * $scale}]
+}
+
+set_dont_use $dont_use_cells
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals and clocks stay on Metal2 to Metal5. Metal1 carries the rails and
+# the cell pins, and the tracks were laid on the cells' own grid in the
+# floorplan.
+set_routing_layers -signal $routing_layers -clock $routing_layers
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Overflow is reported rather than stopping the run. More rounds of rip-up
+# only detour the nets: with 30 rounds the overflow rose from 33,606 to
+# 36,053, the wire length nearly doubled and clock latency reached 14 ns.
+global_route \
+    -congestion_iterations 8 \
+    -congestion_report_file $report_dir/groute_congestion.rpt \
+    -allow_congestion \
+    -verbose
+
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Timing at both corners
+# ----------------------------------------------------------------------------
+
+set handle [open $report_dir/groute_timing.rpt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        puts $handle [format "%-6s %-6s wns %9.3f ns   tns %10.3f ns" $corner $check $wns $tns]
+    }
+}
+close $handle
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report_dir/groute_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report_dir/groute_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Clock skew and insertion delay
+# ----------------------------------------------------------------------------
+
+report_clock_skew -setup -digits 3 > $report_dir/groute_skew.rpt
+report_clock_skew -hold -digits 3 >> $report_dir/groute_skew.rpt
+report_clock_latency -digits 3 > $report_dir/groute_latency.rpt
+
+# Registers that launch or capture at a port, against the mean arrival of
+# every register of their clock. Macros are left out, as in the port budgets.
+set port_groups {
+    clk      {s_tile_* m_result_* pt_in_* pt_out_*}
+    ring_clk {ring_in_* ring_out_*}
+}
+set handle [open $report_dir/groute_port_registers.rpt w]
+puts $handle [format "%-10s %-6s %9s %9s %9s %9s %6s" clock corner mean earliest latest deviation count]
+dict for {clock patterns} $port_groups {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latency {}
+    dict for {pin corners} $pins {
+        dict set latency [sta::get_full_name [$pin instance]] $corners
+    }
+
+    set registers {}
+    foreach pin [get_fanout -from [get_ports -quiet $patterns -filter "direction == input"] -endpoints_only -flat] {
+        lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach pin [get_fanin -to [get_ports -quiet $patterns -filter "direction == output"] -startpoints_only -flat] {
+        if {[get_property $pin direction] ne "input"} continue
+        lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    set registers [lsort -unique $registers]
+
+    dict for {corner mean} $means {
+        set times {}
+        foreach register $registers {
+            if {[dict exists $latency $register $corner]} {
+                lappend times [dict get $latency $register $corner]
+            }
+        }
+        if {![llength $times]} continue
+        set earliest  [tcl::mathfunc::min {*}$times]
+        set latest    [tcl::mathfunc::max {*}$times]
+        set deviation [expr {max($latest - $mean, $mean - $earliest)}]
+        puts $handle [format "%-10s %-6s %9.3f %9.3f %9.3f %9.3f %6d" $clock $corner \
+            [sta::time_sta_ui $mean] [sta::time_sta_ui $earliest] [sta::time_sta_ui $latest] \
+            [sta::time_sta_ui $deviation] [llength $times]]
+    }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+tee -file $report_dir/groute_utilization.rpt -quiet {report_design_area}
+
+write_db $build_dir/8_groute.odb
+write_def $build_dir/8_groute.def

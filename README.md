@@ -20,8 +20,10 @@ and the logic in the west strip and middle band (run P2).
 
 The design is not signed off. RTL, model, testbench, constraints and the flow
 through detailed placement are in place, and the scan chains are stitched on
-the placed design. The clock tree, routing, GDS and the full `signoff run` are not built yet, so the layout,
-timing-with-parasitics, DRC, LVS and IR-drop checks have not run.
+the placed design. A first clock tree and global route (run G1) overflowed
+and missed timing. Detailed routing, GDS and the full `signoff run` are not
+built yet, so the layout, timing-with-parasitics, DRC, LVS and IR-drop checks
+have not run.
 
 The targets are compared with measured results in the following table. Every
 figure comes from commit `75752ea` unless the run says otherwise; the runs
@@ -42,7 +44,8 @@ are listed in `runs/runs.rst`.
 | Half / sustained standard-cell power | at most 60% | 54.9% | W1 |
 | Flops behind clock gates | at least 90% | 99.4% | W1 |
 | Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | C1 |
-| Hold, routing, DRC, LVS, IR drop | sign-off | not run | |
+| Global route | no overflow, timing met | 33,606 overflow, setup -0.497 ns, hold -0.518 ns (slow) | G1 |
+| Detailed routing, DRC, LVS, IR drop | sign-off | not run | |
 
 Open items stand in `signoff/pending` with their figures.
 
