@@ -117,7 +117,7 @@ block.
 =========
 
 The block has one supply pair, VDD and VSS, at a nominal 1.20 V. The block
-grid uses Metal5 and TopMetal1, and its TopMetal1 straps are the supply pins.
+grid has Metal1 rails and TopMetal1 straps (with Metal5 over the macros), and its TopMetal1 straps are the supply pins.
 TopMetal2 is left to the chip, which connects its own grid to the TopMetal1
 straps over the whole block. The macros' VDD!, VDDARRAY! and VSS! pins are
 joined to the block grid inside the block.

@@ -616,7 +616,7 @@ accumulate channel, u_acc2 and u_acc3 above it facing south, and u_spectrum
 on top facing north. The tile, result, clock, reset and scan pins lie on the
 north edge in the west strip, the pass-through input on the west edge and its
 output on the east edge at mid-height (Metal3), and the ring pins on the south
-edge. Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 and
-TopMetal1 straps of 2.2 um at a 75.6 um pitch (TopMetal1 carries the block's
-supply pins), and Metal5 straps at a 20.16 um pitch over the macros, joining
+edge. Signals use Metal1 to Metal5. The grid has Metal1 rails joined by via
+stacks to TopMetal1 straps of 2.2 um at a 75.6 um pitch (TopMetal1 carries the
+block's supply pins), and Metal5 straps at a 20.16 um pitch over the macros, joining
 their Metal4 supply pins.

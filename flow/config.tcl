@@ -112,9 +112,6 @@ set pin_groups {
 # ----------------------------------------------------------------------------
 
 set rail_width         0.44
-set metal5_width       2.2
-set metal5_pitch       75.6
-set metal5_offsets     {VDD 11.34 VSS 52.92}
 set topmetal1_width    2.2
 set topmetal1_pitch    75.6
 set topmetal1_offset   13.6

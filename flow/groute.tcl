@@ -37,6 +37,53 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at the macros
+# ----------------------------------------------------------------------------
+
+# The SRAM abstracts carry no antenna areas, so check_antennas cannot see a
+# gate inside a macro or a gate that a macro output drives. Each such pin
+# gets a diode of its own beside it, except pins held by tie cells.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set tie_masters  [list [lindex $tie_low 0] [lindex $tie_high 0]]
+set diodes       0
+
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set inst [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_masters} continue
+            lassign [$iterm getAvgXY] found x y
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {$sink eq $iterm || ![$sink isInputSignal]} continue
+                lassign [[$sink getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "macro antenna diodes: $diodes"
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -59,20 +106,64 @@ global_route \
 
 estimate_parasitics -global_routing
 
+proc timing_summary {file} {
+    set handle [open $file w]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            puts $handle [format "%-6s %-6s wns %9.3f ns   tns %10.3f ns" $corner $check $wns $tns]
+        }
+    }
+    close $handle
+}
+timing_summary $report_dir/groute_timing_unrepaired.rpt
+
+# ----------------------------------------------------------------------------
+# Repair against global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Each repair moves cells, so the moved nets are routed again incrementally
+# around the legalization.
+proc reroute_moved {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::report_dir/groute_congestion_incremental.rpt
+    estimate_parasitics -global_routing
+}
+
+set hold_margin 0.05
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+reroute_moved
+
+repair_timing -setup -skip_last_gasp
+reroute_moved
+
+# Hold is repaired with scan_en free, as after the tree, so that the shift
+# paths get their delay cells too.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use $delay_cells
+set_case_analysis 0 [get_ports scan_en]
+reroute_moved
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/groute_antennas.rpt
+estimate_parasitics -global_routing
+
 # ----------------------------------------------------------------------------
 # Timing at both corners
 # ----------------------------------------------------------------------------
 
-set handle [open $report_dir/groute_timing.rpt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-        puts $handle [format "%-6s %-6s wns %9.3f ns   tns %10.3f ns" $corner $check $wns $tns]
-    }
-}
-close $handle
+timing_summary $report_dir/groute_timing.rpt
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report_dir/groute_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report_dir/groute_hold_paths.rpt

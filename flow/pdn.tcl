@@ -29,21 +29,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps carry the block's supply pins. TopMetal2 is left to the
 # chip, so the grid stops one layer below it.
 #
-# Metal5 runs parallel to the rails, and a strap that half covers a rail
-# blocks that rail's via stacks to TopMetal1 (PDN-0179). Each Metal5 strap is
-# therefore centred on a rail of its own net: VDD 11.34 um above the core
-# edge and VSS eleven rows higher, both at a pitch of twenty rows.
+# The rails join the TopMetal1 straps by via stacks where they cross. The
+# core has no Metal5 straps: Metal5 runs parallel to the rails, so a strap
+# joined to its rail gets vias along its whole length, and those walls left
+# Metal2 and Metal4 no vertical track across them. In run G1 that gave 32,855
+# of the 33,606 overflow, all in global-route cells of zero vertical capacity
+# on the strap rows.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
-dict for {net offset} $metal5_offsets {
-    add_pdn_stripe -grid core_grid -layer Metal5 -nets $net -width $metal5_width -pitch $metal5_pitch -offset $offset
-}
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5}
-add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # SRAM grid

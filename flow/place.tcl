@@ -76,9 +76,11 @@ foreach tie $ties {
             if {$group == 0} {
                 set cell $tie
             } else {
+                # A cell and a net of one name make the written netlist
+                # unreadable, so the net takes a suffix
                 set name      "[$net getName]_tie$group"
                 set cell      [odb::dbInst_create $block [$tie getMaster] $name]
-                set chunk_net [odb::dbNet_create $block $name]
+                set chunk_net [odb::dbNet_create $block ${name}_net]
                 [$cell findITerm [[$output getMTerm] getName]] connect $chunk_net
                 foreach member $chunk {
                     set iterm [lindex $member 0]

@@ -2,7 +2,7 @@
 # route.mk : clock tree and global routing stages
 # ============================================================================
 
-CTS_INPUT ?= $(if $(wildcard $(BUILD_DIR)/6_stitch.odb),$(BUILD_DIR)/6_stitch.odb,$(BUILD_DIR)/5_place.odb)
+CTS_INPUT ?= $(BUILD_DIR)/6_stitch.odb
 
 .PHONY: cts groute
 
@@ -37,3 +37,54 @@ $(STAMPS)/groute_picture: $(BUILD_DIR)/8_groute.odb FORCE
 
 $(REPORTS)/groute.png: $(STAMPS)/groute_picture
 	$(call run,groute_picture,$(KLAYOUT) -rd def_file=$(BUILD_DIR)/8_groute.def -rd png_file=$@ -r flow/picture.py)
+
+# ----------------------------------------------------------------------------
+# Detailed route, final views and stream-out
+# ----------------------------------------------------------------------------
+
+ROUTE_CONFIG := flow/config_route.tcl $(CONFIG)
+
+.PHONY: route final gds
+
+route: $(BUILD_DIR)/9_route.odb
+final: $(BUILD_DIR)/final.odb
+gds:   $(BUILD_DIR)/final.gds $(REPORTS)/final.png
+
+$(STAMPS)/route: $(BUILD_DIR)/8_groute.odb FORCE
+	$(call stamp,$(BUILD_DIR)/8_groute.odb flow/route.tcl $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/9_route.odb: $(STAMPS)/route
+	$(call run,9_route,$(OPENROAD) flow/route.tcl)
+
+$(STAMPS)/final: $(BUILD_DIR)/9_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_route.odb flow/final.tcl $(SDC) $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/final
+	$(call run,10_final,$(OPENROAD) flow/final.tcl)
+
+# The layer file finds the LEFs relative to the DEF's folder, so it is
+# written next to final.def; streamed from elsewhere the GDS would lose its
+# vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON_EXE   ?= python3
+SRAM_NAMES   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+STREAM_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(m).gds)
+
+$(STAMPS)/gds: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/final.def)
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD_DIR)/klayout.lyt \
+	    --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(call run,11_gds,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' $(KLAYOUT) -rd design_name=kokomo_spp -rd in_def=$(BUILD_DIR)/final.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
+$(STAMPS)/final_picture: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/final.def flow/picture.py)
+
+$(REPORTS)/final.png: $(STAMPS)/final_picture
+	$(call run,final_picture,$(KLAYOUT) -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$@ -r flow/picture.py)

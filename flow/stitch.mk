@@ -16,3 +16,8 @@ $(BUILD_DIR)/6_stitch.odb: $(STAMPS)/stitch
 
 scan-shift: $(BUILD_DIR)/6_stitch.odb
 	STITCH_ODB=$(BUILD_DIR)/6_stitch.odb tests/scan/run_shift.sh
+
+.PHONY: scan-shift-final
+
+scan-shift-final: $(BUILD_DIR)/final.odb
+	STITCH_ODB=$(BUILD_DIR)/final.odb SCAN_DIR=$(CURDIR)/build/scan_shift_final tests/scan/run_shift.sh

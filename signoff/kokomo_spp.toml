@@ -55,3 +55,44 @@ reason = "the scan inputs reach the chains only once they are stitched at placem
 what   = "constant_output"
 names  = ["scan_out"]
 reason = "the RTL ties the scan outputs low until the chains are stitched"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the ring reset is asserted asynchronously and released through a two-flop reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+modes  = ["func"]
+reason = "each domain sees the other's synchronized reset through a reset synchronizer of its own, which clears its end of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.transfer_request", "u_regs.transfer_acknowledge"]
+reason = "toggle request and acknowledge of the register transfer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.transfer_blocks", "u_ring_node.transfer_scale"]
+to     = ["u_regs.pending_blocks", "u_regs.pending_scale"]
+reason = "the ring side holds BLOCKS and SCALE from the request toggle until the acknowledge returns, and the core captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.transfer_malformed"]
+to     = ["u_ring_node.status_malformed"]
+reason = "the core holds the malformed count from the acknowledge toggle until the next request, and the ring node captures it on the synchronized acknowledge"

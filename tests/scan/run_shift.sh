@@ -20,16 +20,17 @@ start=$(date +%s)
 # Netlists and cell models
 # ----------------------------------------------------------------------------
 
-POWER_ODB=$stitch_odb POWER_NETLIST=$work_dir/6_stitch.v \
+netlist=$(basename "$stitch_odb" .odb).v
+POWER_ODB=$stitch_odb POWER_NETLIST=$work_dir/$netlist \
     openroad -no_init -exit "$root/flow/power/write_netlist.tcl" > write_netlist.log 2>&1
 
 python3 "$root/flow/power/liberty_models.py" \
     --liberty "$cell_lib" \
-    --netlist 6_stitch.v \
+    --netlist "$netlist" \
     --skip RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
     --output cell_models.sv
 
-python3 "$root/tests/scan/scan_chains.py" --netlist 6_stitch.v \
+python3 "$root/tests/scan/scan_chains.py" --netlist "$netlist" \
     --break-chain 1 --output broken.v | tee chains.txt
 
 # Lengths as the stitch report states them, checked against the trace
@@ -63,7 +64,7 @@ build() {
         || { tail -20 "build_$1.log"; return 1; }
 }
 
-build stitched 6_stitch.v &
+build stitched "$netlist" &
 stitched_build=$!
 build broken broken.v &
 broken_build=$!

@@ -20,28 +20,53 @@ def read_cells(text):
     return cells
 
 
+def is_pass(master):
+    return master.startswith(('sg13g2_buf_', 'sg13g2_dlygate'))
+
+
 def trace(cells, chains):
-    # Each scan data net leads to exactly one flop, or to a lockup latch
+    # Scan data runs from flop or lockup latch to the next one, possibly
+    # through the buffers and delay cells of repair
     readers = {}
     for name, (master, pins, *_) in cells.items():
         if 'SCD' in pins:
             readers.setdefault(pins['SCD'], []).append(name)
         elif master.startswith('sg13g2_dllrq'):
             readers.setdefault(pins['D'], []).append(name)
+        elif is_pass(master):
+            readers.setdefault(pins['A'], []).append(name)
+
+    def scan_readers(net, seen):
+        found = []
+        nets  = [net]
+        for name in readers.get(net, []):
+            if is_pass(cells[name][0]):
+                out = cells[name][1]['X']
+                if out not in seen:
+                    seen.add(out)
+                    more, more_nets = scan_readers(out, seen)
+                    found += more
+                    nets  += more_nets
+            else:
+                found.append(name)
+        return found, nets
 
     paths = []
     for chain in range(chains):
         net  = f'scan_in[{chain}]'
         path = []
-        while net in readers:
-            if len(readers[net]) != 1:
-                sys.exit(f'chain {chain}: net {net} feeds {len(readers[net])} scan inputs')
-            name = readers[net][0]
+        while True:
+            found, nets = scan_readers(net, {net})
+            if not found:
+                break
+            if len(found) != 1:
+                sys.exit(f'chain {chain}: net {net} feeds {len(found)} scan inputs')
+            name = found[0]
             path.append(name)
             if len(path) > len(cells):
                 sys.exit(f'chain {chain}: loop at {name}')
             net = cells[name][1]['Q']
-        paths.append((path, net))
+        paths.append((path, nets))
     return paths
 
 
@@ -59,10 +84,11 @@ def main():
     paths = trace(cells, args.chains)
 
     failed = False
-    for chain, (path, last_net) in enumerate(paths):
+    for chain, (path, last_nets) in enumerate(paths):
         flops   = sum(1 for name in path if 'SCD' in cells[name][1])
         latches = len(path) - flops
-        closed  = ends.get(chain) == last_net
+        port    = f'scan_out[{chain}]'
+        closed  = ends.get(chain) in last_nets or port in last_nets
         print(f'chain {chain}: {flops} flops, {latches} lockup latches, '
               f'ends on scan_out[{chain}]: {"yes" if closed else "no"}')
         failed |= not closed
