@@ -1,0 +1,45 @@
+# ============================================================================
+# clock_report.mk : clock tree and utilization check of the routed design
+# ============================================================================
+
+CLOCK_REPORT_ODB  ?= $(BUILD_DIR)/final.odb
+CLOCK_REPORT_FILE ?= $(REPORTS)/clock_report.rpt
+CLOCK_PARASITICS  ?= spef
+
+# The final stage extracts with the kit's one nominal model, so both corners
+# read the same file.
+CLOCK_REPORT_SPEF ?= $(BUILD_DIR)/final.spef
+CLOCK_SPEF_ENV    := $(if $(filter spef,$(CLOCK_PARASITICS)),CLOCK_REPORT_SPEF_SLOW=$(CLOCK_REPORT_SPEF) CLOCK_REPORT_SPEF_FAST=$(CLOCK_REPORT_SPEF))
+
+.PHONY: clock-report
+
+# ----------------------------------------------------------------------------
+# Bounds
+# ----------------------------------------------------------------------------
+
+# Skew and SRAM offsets are in ns, on arrivals without the derate, and hold
+# at both corners, so the slow corner binds. Maximum insertion delay is held
+# at the slow corner. Utilization stays under the placer's target density of
+# 60%. The outline is the floorplan's.
+CLOCK_BOUNDS := \
+    --bound 'unclocked==0' \
+    --bound '*.other==0' \
+    --bound 'clk.srams==7' \
+    --bound '*.*.flop_skew<=0.50' \
+    --bound '*.*.skew<=1.00' \
+    --bound '*.*.sram_early>=-0.50' \
+    --bound '*.*.sram_late<=0.50' \
+    --bound '*.slow.max<=3.00' \
+    --bound 'design_utilization_pct<=60' \
+    --bound 'core_width_um==2637.12' \
+    --bound 'core_height_um==1648.08' \
+    --bound 'die_width_um==2677.44' \
+    --bound 'die_height_um==1693.44'
+
+# ----------------------------------------------------------------------------
+# Report and check
+# ----------------------------------------------------------------------------
+
+clock-report: $(CLOCK_REPORT_ODB)
+	$(call run,clock_report,$(CLOCK_SPEF_ENV) CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_FILE=$(CLOCK_REPORT_FILE) $(OPENROAD) flow/clock_report.tcl)
+	python3 flow/clock_report.py $(CLOCK_REPORT_FILE) --parasitics $(CLOCK_PARASITICS) $(CLOCK_BOUNDS) | tee $(REPORTS)/clock_check.txt
