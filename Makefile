@@ -40,7 +40,7 @@ define run
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all ci synth scan floorplan pdn place picture check-floorplan check-place early clean FORCE
+.PHONY: all ci signoff synth scan floorplan pdn place picture check-floorplan check-place early clean FORCE
 
 all: place picture check-floorplan check-place
 
@@ -111,6 +111,10 @@ early: $(BUILD_DIR)/5_place.odb
 # Test command of the repository, run by .ci/run
 ci:
 	tests/ci_checks.sh
+
+# Layout to GDS, the whole sign-off run and the project's own checks
+signoff:
+	flow/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -153,6 +153,47 @@ if {[lindex $lengths end] - [lindex $lengths 0] > 0.1 * [lindex $lengths 0]} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# scan_out shows the last flop of its chain in the functional mode too, so
+# each chain must end on a flop with a reset, or the port is unknown after
+# reset. The nearest such flop of the same domain, outside a synchronizer,
+# is moved to the end.
+proc has_reset {name} {
+    global flops tie_high
+    set net [[[lindex [dict get $flops $name] 0] findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    return [expr {[[[$driver getInst] getMaster] getName] ne [lindex $tie_high 0]}]
+}
+
+set synchronizer_flops [concat [dict keys $partners] $seconds]
+for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+    set chain [lindex $chains $chain_index]
+    set last  [lindex $chain end]
+    if {[has_reset $last] && ![dict exists $partners $last]} continue
+    set domain [lindex [dict get $flops $last] 1]
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        set name [lindex $chain $position]
+        if {[lindex [dict get $flops $name] 1] ne $domain} break
+        if {$name in $synchronizer_flops || ![has_reset $name]} continue
+        set chain [linsert [lreplace $chain $position $position] end $name]
+        break
+    }
+    if {![has_reset [lindex $chain end]]} {
+        error "chain $chain_index: no flop with a reset near its end"
+    }
+    puts "chain $chain_index ends on [lindex $chain end]"
+    lset chains $chain_index $chain
+}
+
+# ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 

@@ -22,6 +22,7 @@ step() {
 step model    python3 tests/test_model.py
 step tables   python3 model/gen_tables.py --check
 step function signoff run signoff/kokomo_spp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step reset_x  make reset-x-rtl
 step flow     make place check-place picture
 
 if [[ -f build/kokomo_spp/5_place.odb ]]; then

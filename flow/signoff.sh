@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : whole sign-off run and the project's own checks
+# ============================================================================
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+# The layout is built first, and a failed build stops the run, since every
+# later step reads it.
+make gds || exit 1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# It runs beside the project's checks and records the main figures in
+# runs/signoff.csv.
+mkdir -p build/signoff
+signoff run signoff/kokomo_spp.toml --record > build/signoff/kokomo_spp.log 2>&1 &
+signoff_job=$!
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+failed=()
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if ! "$@"; then
+        failed+=("$name")
+    fi
+}
+
+step scan_shift   make scan-shift-final
+step reset_x      make reset-x
+step clocks       make clock-report
+step power        make power-final
+step grid_current make grid-current
+
+echo "=== signoff"
+wait $signoff_job
+signoff_status=$?
+tail -60 build/signoff/kokomo_spp.log
+if (( signoff_status != 0 )); then
+    failed+=(signoff)
+fi
+
+if (( ${#failed[@]} > 0 )); then
+    echo "failed: ${failed[*]}"
+    exit 1
+fi
+echo "signoff: every step passed"
