@@ -70,13 +70,16 @@ if {$step eq "tree"} {
     # Liberty limits every output to a fanout of 8, clock buffers too, so the
     # leaf clusters hold at most 8 sinks. Clock gates are sinks of the tree
     # above them and roots of their own, so each gate is a branch point.
+    # Balanced levels and buffers every 200 um (not 100) took the tree from
+    # 3,673 to 2,928 buffers and the latest flop from 4.60 to 3.94 ns.
     clock_tree_synthesis \
         -root_buf sg13g2_buf_8 \
         -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
         -sink_clustering_enable \
         -sink_clustering_size $max_clock_fanout \
         -sink_clustering_max_diameter 100 \
-        -distance_between_buffers 100 \
+        -distance_between_buffers 200 \
+        -balance_levels \
         -apply_ndr none \
         -dont_use_dummy_load \
         -repair_clock_nets

@@ -28,9 +28,9 @@ check_placement -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
 set route_args [list \
-    -bottom_routing_layer [lindex [split $routing_layers -] 0] \
-    -top_routing_layer    [lindex [split $routing_layers -] 1] \
     -droute_end_iter      $droute_end_iter \
     -or_seed              1 \
     -verbose              1 \

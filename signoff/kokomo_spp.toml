@@ -47,14 +47,9 @@ stage  = "layout"
 reason = "flops become scan flops after synthesis and are stitched into four chains at placement, so the netlist is compared with scan shift off"
 
 [[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the scan inputs reach the chains only once they are stitched at placement"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the chains are stitched"
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch, open while its launching flop's clock is low, joins a chain where it passes from one clock domain to the other"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
@@ -96,3 +91,9 @@ scheme = "qualified"
 from   = ["u_regs.transfer_malformed"]
 to     = ["u_ring_node.status_malformed"]
 reason = "the core holds the malformed count from the acknowledge toggle until the next request, and the ring node captures it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.*"]
+to     = ["scan_out"]
+reason = "the chain that ends in the ring domain reaches scan_out, which only the tester reads in the shift mode, where both clocks come from one source"
