@@ -1,37 +1,26 @@
 # ============================================================================
-# power.tcl : placed-netlist power of one activity run
+# power.tcl : netlist power of one activity run
 # ============================================================================
 
-set flow_dir     [file dirname [file dirname [file normalize [info script]]]]
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set run          $::env(POWER_RUN)
-set out_dir      $::env(POWER_OUT)
+set run     $::env(POWER_RUN)
+set out_dir $::env(POWER_OUT)
+
+source [file join [file dirname [info script]] power_setup.tcl]
 
 # ----------------------------------------------------------------------------
-# Design at the typical corner
+# Pass-through traffic
 # ----------------------------------------------------------------------------
 
-read_db $::env(POWER_ODB)
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
-read_sdc $flow_dir/kokomo_spp_func.sdc
-
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Activity
-# ----------------------------------------------------------------------------
-
-read_vcd -scope kokomo_spp_tb/dut $::env(POWER_VCD)
-
-sta::redirect_string_begin
-report_activity_annotation
-set annotation [sta::redirect_string_end]
-regexp {vcd\s+(\d+)} $annotation -> annotated_pins
-regexp {unannotated\s+(\d+)} $annotation -> unannotated_pins
+# Mean toggle rate of the pass-through bus at both edges of the block
+set passthrough {}
+foreach pattern {pt_in_data* pt_out_data*} {
+    set sum   0.0
+    set ports [get_ports $pattern]
+    foreach port $ports {
+        set sum [expr {$sum + [lindex [get_property $port activity] 0]}]
+    }
+    lappend passthrough [expr {[llength $ports] ? $sum / [llength $ports] : 0.0}]
+}
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -40,10 +29,16 @@ regexp {unannotated\s+(\d+)} $annotation -> unannotated_pins
 report_power -digits 4 > $out_dir/$run.power.rpt
 report_power -instances [get_cells -filter "ref_name == sg13g2_slgcp_1"] -digits 4 > $out_dir/$run.gates.rpt
 
-set results [open $out_dir/$run.power.txt w]
+# Written under a temporary name, so an aborted run leaves no result file
+set results [open $out_dir/$run.power.txt.part w]
 puts $results [format "%-20s %s" run $run]
+puts $results [format "%-20s %s %s" parasitics $parasitics $parasitics_file]
+puts $results [format "%-20s %s" clock_tree $clock_tree]
+puts $results [format "%-20s %d" unannotated_drivers $unannotated_drivers]
 puts $results [format "%-20s %d" annotated_pins $annotated_pins]
 puts $results [format "%-20s %d" unannotated_pins $unannotated_pins]
+puts $results [format "%-20s %.6e" passthrough_in [lindex $passthrough 0]]
+puts $results [format "%-20s %.6e" passthrough_out [lindex $passthrough 1]]
 
 # The list holds internal, switching, leakage and total for the design and
 # then for the sequential, combinational, clock, macro and pad groups
@@ -58,19 +53,21 @@ foreach group {total sequential combinational clock macro pad} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock nets
+# Clock nets for the tree estimate
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set clock_nets {}
-foreach port {clk ring_clk} {
-    lappend clock_nets [$block findNet $port] port
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend clock_nets [[$inst findITerm GCLK] getNet] gate
+if {$clock_tree eq "estimate"} {
+    foreach port {clk ring_clk} {
+        lappend clock_nets [$block findNet $port] port
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend clock_nets [[$inst findITerm GCLK] getNet] gate
+        }
     }
 }
 
@@ -111,6 +108,40 @@ foreach {net kind} $clock_nets {
 # Flops behind clock gates
 # ----------------------------------------------------------------------------
 
+# A clock net is gated when a clock gate drives it directly or through a
+# chain of buffers and inverters of the tree
+proc clock_source {net} {
+    global source_of
+    if {[info exists source_of($net)]} {
+        return $source_of($net)
+    }
+    set source port
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "sg13g2_slgcp_1"} {
+            set source gate
+            break
+        }
+        set inputs {}
+        set outputs 0
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal]} { lappend inputs $pin }
+            if {[$pin isOutputSignal]} { incr outputs }
+        }
+        set source other
+        if {[llength $inputs] == 1 && $outputs == 1} {
+            set upstream [[lindex $inputs 0] getNet]
+            if {$upstream ne "NULL"} {
+                set source [clock_source $upstream]
+            }
+        }
+        break
+    }
+    set source_of($net) $source
+    return $source
+}
+
 set flops 0
 set gated 0
 foreach inst [$block getInsts] {
@@ -122,13 +153,11 @@ foreach inst [$block getInsts] {
     incr flops
     set net [$clock_pin getNet]
     if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-            incr gated
-            break
-        }
+    if {[clock_source $net] eq "gate"} {
+        incr gated
     }
 }
 puts $results [format "%-20s %d" flops $flops]
 puts $results [format "%-20s %d" gated_flops $gated]
 close $results
+file rename -force $out_dir/$run.power.txt.part $out_dir/$run.power.txt

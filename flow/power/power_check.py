@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# power_check.py : clock tree estimate, power figures and limits
+# power_check.py : power figures of the three runs and limits
 # ============================================================================
 
 import argparse
@@ -17,57 +17,90 @@ from liberty_models import read_cells  # noqa: E402
 # Constants
 # ----------------------------------------------------------------------------
 
-CLOCK_PERIOD_NS  = 8.70
-SUPPLY_V         = 1.20
-TREE_BUFFER      = 'sg13g2_buf_4'
-TREE_FANOUT      = 8
-BUFFER_SLEW_NS   = 0.10
-CLOCK_WIRE_PF_UM = 1.44812e-4
-STEINER_FACTOR   = 0.7
+CLOCK_PERIOD_NS    = 8.70
+SUPPLY_V           = 1.20
+TREE_BUFFER        = 'sg13g2_buf_4'
+TREE_FANOUT        = 8
+BUFFER_SLEW_NS     = 0.10
+CLOCK_WIRE_PF_UM   = 1.44812e-4
+STEINER_FACTOR     = 0.7
 
-IDLE_LIMIT       = 0.15
-HALF_LIMIT       = 0.60
-GATED_LIMIT      = 0.90
-ANNOTATED_LIMIT  = 0.95
+IDLE_LIMIT         = 0.15
+HALF_LIMIT         = 0.60
+GATED_LIMIT        = 0.90
+ANNOTATED_LIMIT    = 0.95
+PASSTHROUGH_SPREAD = 0.10
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
+TEXT_KEYS = ('run', 'parasitics', 'clock_tree')
+NUMBER_KEYS = (
+    'unannotated_drivers', 'annotated_pins', 'unannotated_pins',
+    'passthrough_in', 'passthrough_out',
+    'total_internal', 'total_switching', 'total_leakage', 'total_total',
+    'clock_total', 'macro_internal', 'macro_switching', 'macro_leakage', 'macro_total',
+    'flops', 'gated_flops',
+)
+
+
+class InputError(Exception):
+    pass
+
 
 def read_run(path):
     values = {}
     clock_nets = []
-    with open(path) as handle:
-        for line in handle:
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f'cannot read {path}: {error.strerror}')
+    with handle:
+        for number, line in enumerate(handle, 1):
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == 'clock_net':
-                clock_nets.append({
-                    'name': fields[1],
-                    'kind': fields[2],
-                    'sinks': int(fields[3]),
-                    'pin_cap_pf': float(fields[4]) * 1e12,
-                    'width_um': float(fields[5]),
-                    'height_um': float(fields[6]),
-                    'density': float(fields[7]),
-                })
-            elif fields[0] == 'run':
-                values['run'] = fields[1]
-            else:
-                values[fields[0]] = float(fields[1])
+            try:
+                if fields[0] == 'clock_net':
+                    clock_nets.append({
+                        'name': fields[1],
+                        'kind': fields[2],
+                        'sinks': int(fields[3]),
+                        'pin_cap_pf': float(fields[4]) * 1e12,
+                        'width_um': float(fields[5]),
+                        'height_um': float(fields[6]),
+                        'density': float(fields[7]),
+                    })
+                elif fields[0] in TEXT_KEYS:
+                    values[fields[0]] = ' '.join(fields[1:])
+                else:
+                    values[fields[0]] = float(fields[1])
+            except (IndexError, ValueError):
+                raise InputError(f'{path} line {number} is not readable: {line.strip()}')
+    missing = [key for key in TEXT_KEYS + NUMBER_KEYS if key not in values]
+    if missing:
+        raise InputError(f'{path} lacks ' + ', '.join(missing))
     values['clock_nets'] = clock_nets
     return values
 
 
 def bench_result(path):
-    with open(path) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
+    try:
+        with open(path) as handle:
+            lines = [line.strip() for line in handle if line.strip()]
+    except OSError as error:
+        raise InputError(f'cannot read {path}: {error.strerror}')
     passed = any(line == 'BENCH PASS' for line in lines)
     window = next((line for line in lines if line.startswith('POWER window')), '')
     match = re.search(r'(\d+) cycles', window)
-    return passed, int(match.group(1)) if match else 0
+    if not match:
+        raise InputError(f'{path} has no activity window')
+    checked = next((line for line in lines if line.startswith('checked ')), '')
+    passthrough = re.search(r'(\d+) pass-through cycles', checked)
+    if not passthrough:
+        raise InputError(f'{path} has no pass-through count')
+    return passed, int(match.group(1)), int(passthrough.group(1))
 
 
 def interpolate(index_1, index_2, values, x, y):
@@ -160,6 +193,7 @@ def figures(values, buffer):
     tree_w = tree['internal_w'] + tree['switching_w'] + tree['leakage_w']
     total = internal + switching + leakage
     pins = values['annotated_pins'] + values['unannotated_pins']
+    cycle_s = CLOCK_PERIOD_NS * 1e-9
     return {
         'total_mw': total * 1e3,
         'internal_mw': internal * 1e3,
@@ -172,73 +206,140 @@ def figures(values, buffer):
         'macro_mw': values['macro_total'] * 1e3,
         'energy_pj': total * CLOCK_PERIOD_NS * 1e3,
         'annotated': values['annotated_pins'] / pins if pins else 0.0,
+        'unannotated_drivers': int(values['unannotated_drivers']),
+        'passthrough_in': values['passthrough_in'] * cycle_s,
+        'passthrough_out': values['passthrough_out'] * cycle_s,
         'flops': int(values['flops']),
         'gated_flops': int(values['gated_flops']),
     }
 
 
+def parasitics_text(value):
+    kind, _, path = value.partition(' ')
+    if kind == 'spef':
+        return f'extracted, read from {path}'
+    if kind in ('placement', 'global_routing'):
+        return f'estimated (estimate_parasitics -{kind})'
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--liberty', required=True)
+    parser.add_argument('--clock-tree', choices=('estimate', 'database'), default='estimate',
+                        help='add a tree estimate, or take the tree from the database')
     parser.add_argument('--sustained', required=True, help='power results and bench log, comma separated')
     parser.add_argument('--half', required=True)
     parser.add_argument('--idle', required=True)
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
-    buffer = TreeBuffer(args.liberty)
+    buffer = TreeBuffer(args.liberty) if args.clock_tree == 'estimate' else None
+    names = ('sustained', 'half', 'idle')
     runs = {}
+    parasitics = set()
     failures = []
-    for name in ('sustained', 'half', 'idle'):
+    for name in names:
         results, log = getattr(args, name).split(',')
-        values = read_run(results)
+        try:
+            values = read_run(results)
+            passed, cycles, passthrough_cycles = bench_result(log)
+        except InputError as error:
+            failures.append(f'{name}: {error}')
+            continue
+
+        report = results.replace('.power.txt', '.power.rpt')
+        if not os.path.isfile(report) or os.path.getsize(report) == 0:
+            failures.append(f'{name}: no power report {report}')
+        if values['run'] != name:
+            failures.append(f'{name}: results are of run {values["run"]}')
+        if values['clock_tree'] != args.clock_tree:
+            failures.append(f'{name}: clock tree {values["clock_tree"]}, expected {args.clock_tree}')
+        if args.clock_tree == 'estimate' and not values['clock_nets']:
+            failures.append(f'{name}: no clock nets for the tree estimate')
+        parasitics.add(values['parasitics'])
+
         runs[name] = figures(values, buffer)
-        passed, cycles = bench_result(log)
         runs[name]['bench'] = 'pass' if passed else 'FAIL'
         runs[name]['cycles'] = cycles
-        runs[name]['source'] = values.get('run', '?')
+        runs[name]['passthrough_cycles'] = passthrough_cycles
         if not passed:
             failures.append(f'bench run {name} did not pass on the netlist')
         if runs[name]['annotated'] < ANNOTATED_LIMIT:
             failures.append(f'{name}: {runs[name]["annotated"]:.1%} of pins annotated, below {ANNOTATED_LIMIT:.0%}')
+        if passthrough_cycles == 0 or runs[name]['passthrough_in'] <= 0 or runs[name]['passthrough_out'] <= 0:
+            failures.append(f'{name}: no pass-through traffic')
+        if runs[name]['total_mw'] <= 0:
+            failures.append(f'{name}: no standard-cell power')
 
-    sustained = runs['sustained']['total_mw']
-    idle_ratio = runs['idle']['total_mw'] / sustained
-    half_ratio = runs['half']['total_mw'] / sustained
-    gated_share = runs['sustained']['gated_flops'] / runs['sustained']['flops']
-    if idle_ratio > IDLE_LIMIT:
-        failures.append(f'idle/sustained {idle_ratio:.1%} is above {IDLE_LIMIT:.0%}')
-    if half_ratio > HALF_LIMIT:
-        failures.append(f'half/sustained {half_ratio:.1%} is above {HALF_LIMIT:.0%}')
-    if gated_share < GATED_LIMIT:
-        failures.append(f'{gated_share:.1%} of flops gated, below {GATED_LIMIT:.0%}')
+    if len(parasitics) > 1:
+        failures.append('runs differ in parasitics: ' + '; '.join(sorted(parasitics)))
+
+    # Ratios and the traffic comparison need every run
+    complete = len(runs) == len(names) and runs['sustained']['total_mw'] > 0 and runs['sustained']['flops'] > 0
+    if complete:
+        sustained = runs['sustained']['total_mw']
+        idle_ratio = runs['idle']['total_mw'] / sustained
+        half_ratio = runs['half']['total_mw'] / sustained
+        gated_share = runs['sustained']['gated_flops'] / runs['sustained']['flops']
+        if idle_ratio > IDLE_LIMIT:
+            failures.append(f'idle/sustained {idle_ratio:.1%} is above {IDLE_LIMIT:.0%}')
+        if half_ratio > HALF_LIMIT:
+            failures.append(f'half/sustained {half_ratio:.1%} is above {HALF_LIMIT:.0%}')
+        if gated_share < GATED_LIMIT:
+            failures.append(f'{gated_share:.1%} of flops gated, below {GATED_LIMIT:.0%}')
+        reference = runs['sustained']['passthrough_out']
+        for name in names:
+            spread = abs(runs[name]['passthrough_out'] / reference - 1) if reference > 0 else 1.0
+            if spread > PASSTHROUGH_SPREAD:
+                failures.append(f'{name}: pass-through toggle rate differs from the sustained run by {spread:.0%}')
+    else:
+        failures.append('ratios not computed, because a run is missing')
 
     # Report
+    lines = [
+        f'{"parasitics":<32}' + ', '.join(parasitics_text(value) for value in sorted(parasitics)),
+        f'{"clock tree":<32}' + ('estimate added' if args.clock_tree == 'estimate' else 'in the database'),
+        '',
+    ]
     rows = [
-        ('activity file of run', 'source', '{}'),
         ('bench result', 'bench', '{}'),
         ('window cycles', 'cycles', '{}'),
         ('pins annotated', 'annotated', '{:.1%}'),
+        ('drivers without parasitics', 'unannotated_drivers', '{}'),
+        ('pass-through cycles checked', 'passthrough_cycles', '{}'),
+        ('pass-through in, toggles/cycle', 'passthrough_in', '{:.3f}'),
+        ('pass-through out, toggles/cycle', 'passthrough_out', '{:.3f}'),
         ('total (mW)', 'total_mw', '{:.3f}'),
         ('internal (mW)', 'internal_mw', '{:.3f}'),
         ('switching (mW)', 'switching_mw', '{:.3f}'),
         ('leakage (mW)', 'leakage_mw', '{:.3f}'),
         ('clock (mW)', 'clock_mw', '{:.3f}'),
-        ('  of which tree estimate (mW)', 'tree_mw', '{:.3f}'),
-        ('tree buffers', 'tree_buffers', '{}'),
-        ('tree wire (mm)', 'tree_wire_mm', '{:.1f}'),
+    ]
+    if args.clock_tree == 'estimate':
+        rows += [
+            ('  of which tree estimate (mW)', 'tree_mw', '{:.3f}'),
+            ('tree buffers', 'tree_buffers', '{}'),
+            ('tree wire (mm)', 'tree_wire_mm', '{:.1f}'),
+        ]
+    rows += [
         ('energy per cycle (pJ)', 'energy_pj', '{:.1f}'),
         ('SRAM macros (mW)', 'macro_mw', '{:.3f}'),
     ]
-    lines = [f'{"Figure":<32}{"sustained":>12}{"half":>12}{"idle":>12}']
+
+    def cell(name, key, form):
+        return form.format(runs[name][key]) if name in runs else 'missing'
+
+    lines.append(f'{"Figure":<32}' + ''.join(f'{name:>12}' for name in names))
     for label, key, form in rows:
-        lines.append(f'{label:<32}' + ''.join(f'{form.format(runs[run][key]):>12}' for run in ('sustained', 'half', 'idle')))
+        lines.append(f'{label:<32}' + ''.join(f'{cell(name, key, form):>12}' for name in names))
     lines.append('')
-    lines.append(f'{"idle / sustained":<32}{idle_ratio:>12.1%}   limit {IDLE_LIMIT:.0%}')
-    lines.append(f'{"half / sustained":<32}{half_ratio:>12.1%}   limit {HALF_LIMIT:.0%}')
-    lines.append(f'{"flops behind clock gates":<32}{gated_share:>12.1%}   '
-                 f'{runs["sustained"]["gated_flops"]} of {runs["sustained"]["flops"]}, limit {GATED_LIMIT:.0%}')
-    lines.append('')
+    if complete:
+        lines.append(f'{"idle / sustained":<32}{idle_ratio:>12.1%}   limit {IDLE_LIMIT:.0%}')
+        lines.append(f'{"half / sustained":<32}{half_ratio:>12.1%}   limit {HALF_LIMIT:.0%}')
+        lines.append(f'{"flops behind clock gates":<32}{gated_share:>12.1%}   '
+                     f'{runs["sustained"]["gated_flops"]} of {runs["sustained"]["flops"]}, limit {GATED_LIMIT:.0%}')
+        lines.append('')
     lines.extend(f'FAIL {failure}' for failure in failures)
     lines.append('POWER FAIL' if failures else 'POWER PASS')
     text = '\n'.join(lines) + '\n'
