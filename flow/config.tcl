@@ -125,7 +125,8 @@ set macro_strap_offset 4.0
 
 set max_fanout      8
 set slew_margin     10
-set cap_margin      10
+set cap_margin      20
+set max_slew        0.8
 set tie_bin         40.0
 set place_density   0.60
 set timing_driven   1
@@ -136,3 +137,9 @@ set layer_adjustments {
     Metal4 0.15
     Metal5 0.15
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set gate_drive_span 40.0

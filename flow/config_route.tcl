@@ -11,6 +11,14 @@ source [file join [file dirname [info script]] config.tcl]
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iter 64
 set antenna_rounds  3
+set route_args      [list -droute_end_iter $droute_end_iter -or_seed 1 -verbose 1]
+
+# ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
 
 # ----------------------------------------------------------------------------
 # Extraction and stream-out

@@ -70,8 +70,9 @@ if {$step eq "tree"} {
     # Liberty limits every output to a fanout of 8, clock buffers too, so the
     # leaf clusters hold at most 8 sinks. Clock gates are sinks of the tree
     # above them and roots of their own, so each gate is a branch point.
-    # Balanced levels and buffers every 200 um (not 100) took the tree from
-    # 3,673 to 2,928 buffers and the latest flop from 4.60 to 3.94 ns.
+    # Buffers every 200 um (not 100) took the tree from 3,673 to 2,928
+    # buffers and the latest flop from 4.60 to 3.94 ns. -balance_levels
+    # changed nothing here.
     clock_tree_synthesis \
         -root_buf sg13g2_buf_8 \
         -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -79,7 +80,6 @@ if {$step eq "tree"} {
         -sink_clustering_size $max_clock_fanout \
         -sink_clustering_max_diameter 100 \
         -distance_between_buffers 200 \
-        -balance_levels \
         -apply_ndr none \
         -dont_use_dummy_load \
         -repair_clock_nets
@@ -147,8 +147,101 @@ if {$step eq "tree"} {
     # The few free-running leaves lie up to 830 um from an SRAM. Clock wires
     # over 300 um get buffers, where the default length (1,319 um) would
     # leave those leaves and the long trunks unbuffered.
+    # ------------------------------------------------------------------------
+    # Clock gate drivers
+    # ------------------------------------------------------------------------
+
+    # sg13g2_slgcp_1 is the kit's only clock gate and drives weakly. Where its
+    # output net spans more than gate_drive_span, a buffer beside the gate
+    # takes the net: one such net read 1.05 ns of slew once extracted, and
+    # the 1 ns of skew behind it failed hold.
+    set dbu          [$block getDbUnitsPerMicron]
+    set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+    set gate_drivers 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set gclk [$inst findITerm GCLK]
+        set net  [$gclk getNet]
+        set box  [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= $gate_drive_span * $dbu} continue
+        set name   "[$inst getName]_drive"
+        set buffer [odb::dbInst_create $block $clock_buffer $name]
+        set short  [odb::dbNet_create $block "${name}_net"]
+        $short setSigType CLOCK
+        $gclk disconnect
+        $gclk connect $short
+        [$buffer findITerm A] connect $short
+        [$buffer findITerm X] connect $net
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr gate_drivers
+    }
+    puts "clock gate drivers: $gate_drivers"
+
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length 300
+
+    # ------------------------------------------------------------------------
+    # Clock fanout
+    # ------------------------------------------------------------------------
+
+    # The tree builder and repair_clock_nets leave a few buffers with up to 16
+    # loads, twice the Liberty limit. A copy of the buffer, fed from the same
+    # net, takes the loads on the far side of the longer axis, so both halves
+    # keep the same depth.
+    proc split_clock_nets {} {
+        global block max_clock_fanout
+        set copies 0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm X]
+            set net    [$output getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $output} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+            if {[llength $loads] <= $max_clock_fanout} continue
+
+            set box    [$net getTermBBox]
+            set axis   [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+            set loads  [lsort -integer -index $axis $loads]
+            set groups [expr {([llength $loads] + $max_clock_fanout - 1) / $max_clock_fanout}]
+            set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+            set input  [[$inst findITerm A] getNet]
+            for {set group 1} {$group < $groups} {incr group} {
+                set chunk [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+                set name  "[$inst getName]_split$group"
+                set copy  [odb::dbInst_create $block [$inst getMaster] $name]
+                set copy_net [odb::dbNet_create $block "${name}_net"]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect $input
+                [$copy findITerm X] connect $copy_net
+                set sum_x 0
+                set sum_y 0
+                foreach member $chunk {
+                    lassign $member iterm x y
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+                $copy setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+                $copy setPlacementStatus PLACED
+                incr copies
+            }
+        }
+        return $copies
+    }
+
+    for {set round 1} {$round <= 4} {incr round} {
+        set copies [split_clock_nets]
+        puts "clock fanout round $round: $copies buffer copies"
+        if {$copies == 0} break
+    }
 
     # ------------------------------------------------------------------------
     # Legalize and save
@@ -183,6 +276,7 @@ estimate_parasitics -placement
 set hold_margin 0.05
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+set_max_transition $max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp
 

@@ -117,7 +117,10 @@ foreach name [dict keys $macros] {
     }
 }
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows stop one micron short of the halo. pdngen drops every via that
+# touches a halo, and a rail lying on the halo's edge lost all its stacks to
+# TopMetal1 for 1.6 mm, which gave 3.2% of drop.
+cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + 1.0}]
 
 # Soft blockages over the gaps between side-by-side banks keep the placer
 # from packing those pockets, while the accumulate channel stays open.

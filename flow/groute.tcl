@@ -133,13 +133,17 @@ proc reroute_moved {} {
     estimate_parasitics -global_routing
 }
 
-set hold_margin 0.05
+set hold_margin  0.05
+set setup_margin 0.10
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+set_max_transition $max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 reroute_moved
 
-repair_timing -setup -skip_last_gasp
+# Extraction read up to 0.35 ns worse than this estimate on long nets, so
+# setup is repaired with a margin.
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 reroute_moved
 
 # Hold is repaired with scan_en free, as after the tree, so that the shift
@@ -225,6 +229,9 @@ close $handle
 # ----------------------------------------------------------------------------
 
 tee -file $report_dir/groute_utilization.rpt -quiet {report_design_area}
+
+# Buffers from the repairs join the supply nets here
+global_connect
 
 write_db $build_dir/8_groute.odb
 write_def $build_dir/8_groute.def

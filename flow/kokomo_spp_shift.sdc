@@ -22,6 +22,14 @@ set_case_analysis 1 [get_ports scan_mode]
 # Clock gates open and every scan flop takes its SCD input
 set_case_analysis 1 [get_ports scan_en]
 
+# With scan_en high every scan flop loads SCD (its function is
+# SE ? SCD : D), so no D input is captured while the chains shift. The D
+# paths between the two clocks, asynchronous in the functional mode, would
+# otherwise be timed here as synchronous and miss hold by up to 2.2 ns.
+# Case analysis does not reach the flops' D timing checks, hence the
+# exception. The lockup latches' D inputs stay timed.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == D"]
+
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------

@@ -119,6 +119,10 @@ if {$timing_driven} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+# Slews are held well under the Liberty's 2.5 ns, because extraction gave
+# long nets up to twice their estimated capacitance, and two 1.3 ns slews
+# on one path cost 0.8 ns of setup in the first routed run.
+set_max_transition $max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # ----------------------------------------------------------------------------

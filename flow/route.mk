@@ -44,9 +44,10 @@ $(REPORTS)/groute.png: $(STAMPS)/groute_picture
 
 ROUTE_CONFIG := flow/config_route.tcl $(CONFIG)
 
-.PHONY: route final gds
+.PHONY: route eco final gds
 
 route: $(BUILD_DIR)/9_route.odb
+eco:   $(BUILD_DIR)/9_eco.odb
 final: $(BUILD_DIR)/final.odb
 gds:   $(BUILD_DIR)/final.gds $(REPORTS)/final.png
 
@@ -56,8 +57,14 @@ $(STAMPS)/route: $(BUILD_DIR)/8_groute.odb FORCE
 $(BUILD_DIR)/9_route.odb: $(STAMPS)/route
 	$(call run,9_route,$(OPENROAD) flow/route.tcl)
 
-$(STAMPS)/final: $(BUILD_DIR)/9_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_route.odb flow/final.tcl $(SDC) $(ROUTE_CONFIG))
+$(STAMPS)/eco: $(BUILD_DIR)/9_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_route.odb flow/eco.tcl $(SDC) $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco
+	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
+
+$(STAMPS)/final: $(BUILD_DIR)/9_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco.odb flow/final.tcl $(SDC) $(ROUTE_CONFIG))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
 	$(call run,10_final,$(OPENROAD) flow/final.tcl)

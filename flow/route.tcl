@@ -30,11 +30,7 @@ check_placement -verbose
 
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
-set route_args [list \
-    -droute_end_iter      $droute_end_iter \
-    -or_seed              1 \
-    -verbose              1 \
-    -output_drc           $report_dir/route_drc.rpt]
+lappend route_args -output_drc $report_dir/route_drc.rpt
 
 detailed_route {*}$route_args
 

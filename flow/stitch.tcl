@@ -112,7 +112,10 @@ puts "synchronizer pairs: [dict size $partners]"
 # where the scan ports lie.
 set band    [expr {round($band_height * $dbu)}]
 set north   [[$block getDieArea] yMax]
-set domains [lsort -unique [lmap item $items {lindex $item 1}]]
+# The ring domain is walked first. A chain that ended on a ring_clk flop
+# missed output hold at scan_out by 1.47 ns in the shift mode, where the
+# ring tree arrives 2.5 ns before the clk tree.
+set domains [lsort -unique -decreasing [lmap item $items {lindex $item 1}]]
 set order   {}
 foreach domain $domains {
     set keyed {}

@@ -91,9 +91,3 @@ scheme = "qualified"
 from   = ["u_regs.transfer_malformed"]
 to     = ["u_ring_node.status_malformed"]
 reason = "the core holds the malformed count from the acknowledge toggle until the next request, and the ring node captures it on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_ring_node.*"]
-to     = ["scan_out"]
-reason = "the chain that ends in the ring domain reaches scan_out, which only the tester reads in the shift mode, where both clocks come from one source"

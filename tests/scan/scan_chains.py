@@ -70,6 +70,27 @@ def trace(cells, chains):
     return paths
 
 
+def shift_enable_faults(cells):
+    # Every scan flop's SCE must hang on scan_en through buffers alone, which
+    # is what lets the shift mode leave the D inputs untimed
+    drivers = {}
+    for name, (master, pins, *_) in cells.items():
+        if is_pass(master):
+            drivers[pins['X']] = pins['A']
+    faults = []
+    for name, (master, pins, *_) in cells.items():
+        if not master.startswith('sg13g2_sdfrbp'):
+            continue
+        net = pins['SCE']
+        for _ in range(64):
+            if net not in drivers:
+                break
+            net = drivers[net]
+        if net != 'scan_en':
+            faults.append(name)
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--netlist', required=True)
@@ -105,6 +126,11 @@ def main():
         body = re.sub(r'\.SCD\((.*?)\)', lambda _: f'.SCD({new_net} )', text[start:end], count=1, flags=re.S)
         open(args.output, 'w').write(text[:start] + body + text[end:])
         print(f'broken: SCD of {victim} moved from {old_net} to {new_net}')
+
+    faults = shift_enable_faults(cells)
+    enables = sum(1 for master, *_ in cells.values() if master.startswith('sg13g2_sdfrbp'))
+    print(f'shift enable: {enables - len(faults)} of {enables} scan flops on scan_en')
+    failed |= bool(faults) or enables == 0
 
     sys.exit(1 if failed else 0)
 
