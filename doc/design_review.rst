@@ -9,9 +9,8 @@ Kokomo-SPP design review
 1. Findings
 ===========
 
-The plan was reviewed against the requirements by people who had no part in
-it, and then fixed. A second review of the plan added the R2 cases. Each
-finding is listed in the following table with its failing case, severity, fix
+The plan's design review against the requirements found the DR cases, and
+its second round the R2 cases; the plan was then fixed. Each finding is listed in the following table with its failing case, severity, fix
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME`` in ``tb/kokomo_spp_tb.sv``).
 

@@ -617,6 +617,29 @@ on top facing north. The tile, result, clock, reset and scan pins lie on the
 north edge in the west strip, the pass-through input on the west edge and its
 output on the east edge at mid-height (Metal3), and the ring pins on the south
 edge. Signals use Metal1 to Metal5. The grid has Metal1 rails joined by via
-stacks to TopMetal1 straps of 2.2 um at a 75.6 um pitch (TopMetal1 carries the
-block's supply pins), and Metal5 straps at a 20.16 um pitch over the macros, joining
-their Metal4 supply pins.
+stacks to TopMetal1 straps of 2.2 um at a 75.6 um pitch (TopMetal1 carries
+the block's supply pins), and Metal5 straps at a 20.16 um pitch over the
+macros, joining their Metal4 supply pins. Rows stop 1 um short of each macro
+halo, so that every rail keeps its via stacks.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit 046cf59, with ``design.json`` as of commit
+f302d37: no file under ``rtl/`` has changed since, through the first routed
+run and its sign-off. The outline at freeze is given in the following table.
+
+=====================  =================================
+Figure                 Value
+=====================  =================================
+die                    2677.44 x 1693.44 um, 4.534 mm^2
+core                   2637.12 x 1648.08 um, 4.346 mm^2
+=====================  =================================
+
+After freeze, a change to the RTL needs a reason from a report, a review or
+a failing test, written in its commit message.
+
+One width difference stands in the frozen RTL: at N = 32 the spectrum
+address is 5 bits and the 64x64 macro's address port 6 bits, so the top
+address bit is tied to 0 by the port connection, and Icarus warns of it. The
+upper half of that macro is unused at N = 32.

@@ -143,3 +143,7 @@ set layer_adjustments {
 # ----------------------------------------------------------------------------
 
 set gate_drive_span 40.0
+
+# A register on a port path may lie at most 0.5 ns from the mean clock
+# arrival at sign-off; the tree leaves the rest for routing and extraction.
+set port_arrival_window 0.3

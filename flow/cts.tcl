@@ -244,6 +244,312 @@ if {$step eq "tree"} {
     }
 
     # ------------------------------------------------------------------------
+    # Port registers near the mean arrival
+    # ------------------------------------------------------------------------
+
+    # Port budgets count from the registers' mean clock arrival, and a
+    # register on a port path may lie at most 0.5 ns from it (R1: 0.638 ns at
+    # u_tile_in.beat_data[48]). A port register further off than
+    # port_arrival_window moves to the nearest leaf net that lies near the
+    # mean, has room under the fanout limit and hangs below the same clock
+    # gate (or the same port), so its enable is kept.
+    source /opt/signoff/sdc.tcl
+    set port_delay_cell sg13g2_dlygate4sd1_1
+    estimate_parasitics -placement
+
+    # The instance or port at the head of a clock net's chain of buffers
+    proc clock_head {net} {
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set bterms [$net getBTerms]
+                return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : [$net getName]}]
+            }
+            set inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                return [$inst getName]
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+
+    # Registers that a data port reaches, or that reach one, through logic
+    proc port_registers {} {
+        set registers {}
+        foreach inst [all_registers -cells] {
+            dict set registers [[sta::sta_to_db_inst $inst] getName] 1
+        }
+        set inputs {}
+        foreach port [all_inputs -no_clocks] {
+            if {[get_name $port] in {scan_en scan_mode}} continue
+            lappend inputs $port
+        }
+        set found {}
+        set insts [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                          [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
+        foreach inst $insts {
+            set name [[sta::sta_to_db_inst $inst] getName]
+            if {[dict exists $registers $name]} {
+                dict set found $name 1
+            }
+        }
+        return [dict keys $found]
+    }
+
+    # {instance {corner seconds}} of every register of a clock, and the mean
+    proc clock_latencies {clock} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set by_inst {}
+        dict for {pin corners} $pins {
+            dict set by_inst [[sta::sta_to_db_inst [$pin instance]] getName] $corners
+        }
+        return [list $by_inst $means]
+    }
+
+    proc off_mean {corners means} {
+        set off 0.0
+        dict for {corner time} $corners {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        return $off
+    }
+
+    proc move_port_registers {window} {
+        global block max_clock_fanout
+        set moved 0
+        set port_regs [port_registers]
+        foreach clock {clk ring_clk} {
+            lassign [clock_latencies $clock] latencies means
+            # Leaf nets: clock nets with register loads, their mean offset
+            set leaves {}
+            foreach net [$block getNets] {
+                if {[$net getSigType] ne "CLOCK"} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set sums {}
+                set count 0
+                foreach iterm [$net getITerms] {
+                    set name [[$iterm getInst] getName]
+                    if {![dict exists $latencies $name]} continue
+                    incr count
+                    dict for {corner time} [dict get $latencies $name] {
+                        if {![dict exists $sums $corner]} {
+                            dict set sums $corner 0.0
+                        }
+                        dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+                    }
+                }
+                if {$count == 0} continue
+                set corners [dict map {corner sum} $sums {expr {$sum / $count}}]
+                lassign [[$driver getInst] getLocation] x y
+                dict set leaves [$net getName] [list $net [off_mean $corners $means] \
+                    [clock_head $net] $x $y]
+            }
+            foreach name $port_regs {
+                if {![dict exists $latencies $name]} continue
+                set off [off_mean [dict get $latencies $name] $means]
+                if {$off <= $window} continue
+                set inst  [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "port register $name not found in the database"
+                }
+                set clock_pin ""
+                foreach iterm [$inst getITerms] {
+                    if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getNet] eq "NULL"} continue
+                    set clock_pin $iterm
+                }
+                if {$clock_pin eq ""} continue
+                set head [clock_head [$clock_pin getNet]]
+                lassign [$inst getLocation] rx ry
+                set best ""
+                set best_dist 0
+                dict for {leaf entry} $leaves {
+                    lassign $entry net leaf_off leaf_head x y
+                    if {$leaf_head ne $head || $leaf_off > $window / 2} continue
+                    if {[llength [$net getITerms]] - 1 >= $max_clock_fanout} continue
+                    set dist [expr {abs($x - $rx) + abs($y - $ry)}]
+                    if {$best eq "" || $dist < $best_dist} {
+                        set best $net
+                        set best_dist $dist
+                    }
+                }
+                if {$best eq ""} {
+                    puts [format "port register %-40s %.3f ns off the mean: no leaf near the mean below %s" $name [expr {$off * 1e9}] $head]
+                    continue
+                }
+                $clock_pin disconnect
+                $clock_pin connect $best
+                incr moved
+                puts [format "port register %-40s %.3f ns off the mean: onto %s, %.1f um away" $name [expr {$off * 1e9}] \
+                    [$best getName] [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
+            }
+        }
+        return $moved
+    }
+
+    proc port_register_report {file} {
+        set handle [open $file w]
+        set port_regs [port_registers]
+        foreach clock {clk ring_clk} {
+            lassign [clock_latencies $clock] latencies means
+            set worst 0.0
+            set worst_name ""
+            foreach name $port_regs {
+                if {![dict exists $latencies $name]} continue
+                set off [off_mean [dict get $latencies $name] $means]
+                if {$off > $worst} {
+                    set worst $off
+                    set worst_name $name
+                }
+            }
+            puts $handle [format "%-9s mean %s  worst port register %.3f ns off (%s)" $clock \
+                [dict map {corner time} $means {format %.3f [expr {$time * 1e9}]}] [expr {$worst * 1e9}] $worst_name]
+        }
+        close $handle
+    }
+
+    # Signed offsets of the port registers off the window, by the head of
+    # their clock branch: {head {offset ...}}
+    proc early_branches {window} {
+        global block
+        set port_regs [port_registers]
+        set heads {}
+        foreach clock {clk ring_clk} {
+            lassign [clock_latencies $clock] latencies means
+            foreach name $port_regs {
+                if {![dict exists $latencies $name]} continue
+                set corners [dict get $latencies $name]
+                if {[off_mean $corners $means] <= $window} continue
+                set signed [expr {[dict get $corners slow] - [dict get $means slow]}]
+                set iterm [[$block findInst $name] findITerm CLK]
+                dict lappend heads [clock_head [$iterm getNet]] $signed
+            }
+        }
+        return $heads
+    }
+
+    # A gated branch whose port registers all come early (the tile input
+    # registers: 0.5 ns ahead of the mean, with no leaf of that gate near
+    # it) gets delay cells in front of its gate's clock input, one at a
+    # time, until its port registers lie inside the window.
+    proc delay_early_branches {window} {
+        global block
+        set delay_master [[ord::get_db] findMaster $::port_delay_cell]
+        set added 0
+        for {set round 1} {$round <= 8} {incr round} {
+            set inserted 0
+            dict for {head offsets} [early_branches $window] {
+                set gate [$block findInst $head]
+                if {$gate eq "NULL" || [$gate findITerm CLK] eq "NULL"} {
+                    puts "port registers below $head: no gate to delay"
+                    continue
+                }
+                if {[tcl::mathfunc::max {*}$offsets] >= 0} {
+                    puts [format "port registers below %s: %d late, not delayed" $head [llength $offsets]]
+                    continue
+                }
+                set clock_pin [$gate findITerm CLK]
+                set net       [$clock_pin getNet]
+                set name      "[$gate getName]_delay$round"
+                set cell      [odb::dbInst_create $block $delay_master $name]
+                set new_net   [odb::dbNet_create $block "${name}_net"]
+                $new_net setSigType CLOCK
+                $clock_pin disconnect
+                $clock_pin connect $new_net
+                [$cell findITerm A] connect $net
+                [$cell findITerm X] connect $new_net
+                lassign [$gate getLocation] x y
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                incr inserted
+                puts [format "port registers below %s: %d early by up to %.3f ns, delay cell %d" $head \
+                    [llength $offsets] [expr {-[tcl::mathfunc::min {*}$offsets] * 1e9}] $round]
+            }
+            if {$inserted == 0} break
+            incr added $inserted
+            estimate_parasitics -placement
+        }
+        return $added
+    }
+
+    # The slow corner's arrival at a clock net's driver output, in seconds
+    proc net_arrival {net} {
+        set driver [$net getFirstOutput]
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict for {clock corners} $times {
+            return [dict get $corners slow]
+        }
+        return ""
+    }
+
+    # A gated branch whose port registers all come late (the tile input
+    # registers: 0.5 ns behind the mean, with no leaf of that gate near it)
+    # has its gate's clock input moved to an ungated net of the same clock
+    # that arrives that much earlier, the nearest one with room.
+    proc advance_late_branches {window} {
+        global block max_clock_fanout
+        set advanced 0
+        for {set round 1} {$round <= 3} {incr round} {
+            set moved 0
+            dict for {head offsets} [early_branches $window] {
+                set gate [$block findInst $head]
+                if {$gate eq "NULL" || [$gate findITerm CLK] eq "NULL"} continue
+                if {[tcl::mathfunc::min {*}$offsets] <= 0} continue
+                set late      [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+                set clock_pin [$gate findITerm CLK]
+                set current   [$clock_pin getNet]
+                set root      [clock_head $current]
+                set target    [expr {[net_arrival $current] - $late}]
+                lassign [$gate getLocation] gx gy
+                set best ""
+                set best_dist 0
+                foreach net [$block getNets] {
+                    if {[$net getSigType] ne "CLOCK" || $net eq $current} continue
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} continue
+                    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+                    if {[llength [$net getITerms]] - 1 >= $max_clock_fanout} continue
+                    if {[clock_head $net] ne $root} continue
+                    set arrival [net_arrival $net]
+                    if {$arrival eq "" || abs($arrival - $target) > 0.1e-9} continue
+                    lassign [[$driver getInst] getLocation] x y
+                    set dist [expr {abs($x - $gx) + abs($y - $gy)}]
+                    if {$best eq "" || $dist < $best_dist} {
+                        set best $net
+                        set best_dist $dist
+                    }
+                }
+                if {$best eq ""} {
+                    puts [format "port registers below %s: late by %.3f ns, no net of %s near %.3f ns" $head \
+                        [expr {$late * 1e9}] $root [expr {$target * 1e9}]]
+                    continue
+                }
+                $clock_pin disconnect
+                $clock_pin connect $best
+                incr moved
+                puts [format "port registers below %s: late by %.3f ns, gate onto %s (%.3f ns), %.1f um away" $head \
+                    [expr {$late * 1e9}] [$best getName] [expr {[net_arrival $best] * 1e9}] \
+                    [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
+            }
+            if {$moved == 0} break
+            incr advanced $moved
+            estimate_parasitics -placement
+        }
+        return $advanced
+    }
+
+    port_register_report $report_dir/cts_port_registers_before.rpt
+    set moved [move_port_registers [expr {$port_arrival_window * 1e-9}]]
+    puts "port registers moved: $moved"
+    estimate_parasitics -placement
+    set delays [delay_early_branches [expr {$port_arrival_window * 1e-9}]]
+    puts "port branch delay cells: $delays"
+    set advanced [advance_late_branches [expr {$port_arrival_window * 1e-9}]]
+    puts "port branch gates advanced: $advanced"
+    port_register_report $report_dir/cts_port_registers.rpt
+
+    # ------------------------------------------------------------------------
     # Legalize and save
     # ------------------------------------------------------------------------
 
