@@ -19,7 +19,9 @@ REPORTS := $(BUILD_DIR)/reports
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 CONFIG := flow/config.tcl
-SDC    := flow/kokomo_spp_func.sdc flow/kokomo_spp_shift.sdc flow/kokomo_spp_ports.sdc
+# The stages read the functional SDC and the port budgets; the shift SDC is
+# read only by sign-off, so it is no stage's input.
+SDC    := flow/kokomo_spp_func.sdc flow/kokomo_spp_ports.sdc
 
 OPENROAD := openroad -no_init -exit
 KLAYOUT  := klayout -zz

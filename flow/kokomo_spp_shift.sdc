@@ -27,8 +27,11 @@ set_case_analysis 1 [get_ports scan_en]
 # paths between the two clocks, asynchronous in the functional mode, would
 # otherwise be timed here as synchronous and miss hold by up to 2.2 ns.
 # Case analysis does not reach the flops' D timing checks, hence the
-# exception. The lockup latches' D inputs stay timed.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == D"]
+# exception; tests/scan/scan_chains.py shows every scan flop's SCE on scan_en.
+# Only hold from registers is cut: setup to D stays timed at the shift
+# period, which bounds the crossings, input ports keep their hold check, and
+# the lockup latches' D inputs stay timed.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == D"]
 
 # ----------------------------------------------------------------------------
 # Ports
