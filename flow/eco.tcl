@@ -49,10 +49,8 @@ proc timing_summary {file} {
 # Extraction
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/9_route.spef
-file delete $top.totCap
+# The extraction runs in a session of its own (flow/extract.tcl), since it
+# reorders the wire encodings that the detailed router reads below.
 read_spef -corner slow $build_dir/9_route.spef
 read_spef -corner fast $build_dir/9_route.spef
 
@@ -74,14 +72,58 @@ global_route -start_incremental
 
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# scan_en switches between shift and capture, so its buffer tree is
+# repaired with the port free: held at 0, its nets were left at up to
+# 1.35 ns of slew at global route (R2), against 0.8 ns.
 set_max_transition $max_slew [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 
 # Hold with scan_en free, as in the earlier stages
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+
+# repair_timing -hold leaves some endpoints (RSZ-0064): at global route of
+# R2, a scan path into u_cross_spectral.cs_ci[9]/SCD at -0.130 ns, fast,
+# where the driving flop's Q also feeds a long functional net. Each such
+# data pin gets a delay cell of its own, when its setup slack allows it.
+proc hold_endpoints {margin} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [[$path_end vertex] pin]
+        # Data pins of cells only: no output port, no asynchronous pin
+        if {[$path_end is_output_delay] || ![$path_end is_check]} continue
+        if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} continue
+        lappend found [list $pin [sta::time_sta_ui [$path_end slack]]]
+    }
+    return $found
+}
+
+set hold_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+    set inserted 0
+    foreach entry [hold_endpoints $eco_hold_margin] {
+        lassign $entry pin slack
+        set need [expr {$eco_hold_margin - $slack}]
+        set cell [expr {$need <= 0.10 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+        set setup [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]
+        if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 4 * $need + 0.2} {
+            puts [format "hold %-50s %7.3f ns: setup slack too small for a delay cell" [get_full_name $pin] $slack]
+            continue
+        }
+        set name "eco_hold_${round}_$inserted"
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+        puts [format "hold %-50s %7.3f ns: %s" [get_full_name $pin] $slack $cell]
+        incr inserted
+    }
+    incr hold_cells $inserted
+    if {$inserted == 0} break
+}
+puts "hold delay cells inserted by pin: $hold_cells"
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 

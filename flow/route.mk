@@ -57,8 +57,14 @@ $(STAMPS)/route: $(BUILD_DIR)/8_groute.odb FORCE
 $(BUILD_DIR)/9_route.odb: $(STAMPS)/route
 	$(call run,9_route,$(OPENROAD) flow/route.tcl)
 
-$(STAMPS)/eco: $(BUILD_DIR)/9_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_route.odb flow/eco.tcl $(SDC) $(ROUTE_CONFIG))
+$(STAMPS)/extract: $(BUILD_DIR)/9_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_route.odb flow/extract.tcl $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/9_route.spef: $(STAMPS)/extract
+	$(call run,9_extract,EXTRACT_ODB=$(BUILD_DIR)/9_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/eco: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef FORCE
+	$(call stamp,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco.tcl $(SDC) $(ROUTE_CONFIG))
 
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
