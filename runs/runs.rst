@@ -26,6 +26,8 @@ C1     75752ea      scan         .         .         .       .         .      . 
 G1     75752ea      groute       -0.497    -4.10     -0.518  33,606    .      2,522,835       groute_g1.rst
 W1     75752ea      placement    .         .         .       .         .      .               power_placed.rst
 G2     56ca23f      groute       -0.065    -0.065    +0.019  0         .      2,509,521       groute_g2.rst
+R1     ccae0d7      sign-off     -0.826    .         -0.554  0         .      .               route_r1.rst
+R2     ea65acd      sign-off     +0.308    0         -0.0015 0         0      2,533,781       route_r2.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -34,4 +36,9 @@ hold figure is the slow corner's; the fast corner's is -0.312 ns. G2's
 figures are after repair at global route, and its hold figure is the fast
 corner's (slow +0.116 ns). P1 was a
 scratch placement of the RTL at FFT_POINTS = 64, before the length was set.
+R1 and R2 give the whole sign-off run's figures on the routed design,
+with extracted parasitics: setup at the slow corner, and the worst hold of
+either mode at any corner (R1 at the slow corner, R2 at the fast one). R1's
+DRC check had not ended when the machine stopped, and its area was not
+kept. R2's area is OpenROAD's design area of the final database.
 A dot means that the run gives no such figure.

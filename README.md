@@ -10,44 +10,68 @@ also carries the receiver's raw 128-bit bus from west to east in exactly two
 cycles. The block holds seven SRAM macros and, at FFT_POINTS = 32, about
 91,000 standard cells.
 
-![Placed design](runs/place.png)
+![Routed design](runs/final.png)
 
-The placed design above shows the corner-turn banks on the north edge, the
-accumulator stack with its channel and the spectrum store on the south-east,
-and the logic in the west strip and middle band (run P2).
+The routed design above shows Metal3 to TopMetal1: the corner-turn banks
+on the north edge, the accumulator stack with its channel and the spectrum
+store on the south-east, the logic in the west strip and middle band, and
+the TopMetal1 straps of the grid (run R2).
 
 ## Status
 
-The design is not signed off. RTL, model, testbench, constraints and the flow
-through detailed placement are in place, and the scan chains are stitched on
-the placed design. A first clock tree and global route (run G1) overflowed
-and missed timing. Detailed routing, GDS and the full `signoff run` are not
-built yet, so the layout, timing-with-parasitics, DRC, LVS and IR-drop checks
-have not run.
+The design is not signed off. It is routed to GDS with `make gds`, and
+`make signoff` runs the whole `signoff run` and the project's own scripts
+on it. The RTL is frozen (see below). The results stand as follows.
 
-The targets are compared with measured results in the following table. Every
-figure comes from commit `75752ea` unless the run says otherwise; the runs
-are listed in `runs/runs.rst`.
+Closed, in run R2 at sign-off: lock, design, bench, size, structure,
+antenna, placement, coverage, grid, equiv, macros, crossings, parasitics,
+corners, exceptions, constrained, sdc, power, routing, gatesim, ir, lvs
+and rtl. The project's scan shift simulation, reset X simulation and
+power runs pass on the final netlist.
+
+Open, each in `signoff/pending` with its figure:
+
+- electrical: one SRAM input over its slew limit, two SRAM outputs over
+  their capacitance limit, and 159 ports without a buffer (R2);
+- slack: one input hold path at the fast corner, by 1.5 ps (R2);
+- clocks: clock slew at the typical corner on 37 pins (R2);
+- mutants: 25 of 30 caught, against 26;
+- the project's clock report: flop skew, SRAM offset and insertion delay
+  over its bounds (R2);
+- drc: the whole run's DRC check had not ended when this was written.
+
+The targets are compared with measured results in the following table.
+Routed figures come from run R2 at commit `ea65acd`, the others from the
+runs named; the runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput `tile_cycles` | at most 2,048 | 2,048 | bench `test=sustained` |
 | Result latency after the last beat | at most 2,400 cycles | 2,212 | bench `test=tail` |
-| Testbench, twelve runs | BENCH PASS | 12 of 12 pass, 18 s | `signoff run --only bench` |
-| Mutants, all modules | 26 of 30 | 25 of 30 (open) | `signoff run --only mutants` |
-| Mutants, control logic | 14 of 20 | 19 of 20 | `signoff run --only mutants` |
-| Cells (estimate 33,000; synthesized ceiling 99,000) | nearest 33,000 | 91,062 at N = 32 (92,220 at N = 64) | S1 |
-| Setup at 8.70 ns, slow corner, placed | WNS no worse than -0.44 ns | +0.736 ns, TNS 0 ns | P2 |
-| Utilization at the floorplan | 54% | 53.86% | P2 |
-| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um, core 2637.12 x 1648.08 um | P2 |
-| Idle / sustained standard-cell power | at most 15% | 9.8% | W1 |
-| Half / sustained standard-cell power | at most 60% | 54.9% | W1 |
-| Flops behind clock gates | at least 90% | 99.4% | W1 |
-| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | C1 |
-| Global route | no overflow, timing met | 33,606 overflow, setup -0.497 ns, hold -0.518 ns (slow) | G1 |
-| Detailed routing, DRC, LVS, IR drop | sign-off | not run | |
+| Testbench | BENCH PASS | 16 of 16 items pass | R2 sign-off |
+| Coverage | 90% of lines and branches | pass | R2 sign-off |
+| Mutants, all modules | 26 of 30 | 25 of 30 (open) | R2 sign-off |
+| Mutants, control logic | 14 of 20 | 19 of 20 | R2 sign-off |
+| Cells (estimate 33,000) | nearest 33,000 | 91,062 at N = 32 synthesized | S1 |
+| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R2 |
+| Utilization | 54% at the floorplan | 53.89% at the floorplan, 58.3% routed | R2 |
+| Setup, slow corner, 8.70 ns | no negative slack | met at sign-off in both modes | R2 sign-off |
+| Hold, slow and fast corners | no negative slack | fast -0.0015 ns on one input path (open), slow met | R2 sign-off |
+| Global route | no overflow | 0 overflow, 6.65 m | R2 |
+| Detailed route | no violation | 0 violations, 0 antenna nets, 4.92 m | R2 |
+| LVS | pass | 11 of 11 items | R2 sign-off |
+| IR drop | at most 3% | pass | R2 sign-off |
+| Idle / sustained standard-cell power | at most 15% | 13.8% (12.70 / 92.16 mW) | R2, `make power-final` |
+| Half / sustained standard-cell power | at most 60% | 56.2% (51.79 / 92.16 mW) | R2, `make power-final` |
+| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R2, `make power-final` |
+| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R2, `make scan-shift-final` |
+| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 1.324 ns, latest flop 4.053 ns (open) | R2, `make clock-report` |
 
-Open items stand in `signoff/pending` with their figures.
+## RTL freeze
+
+The RTL is frozen at commit `046cf59` (with `design.json` of `f302d37`),
+with the outline above. After freeze, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 ## Tools
 
@@ -60,20 +84,32 @@ OpenROAD-flow-scripts' ihp-sg13g2 platform (under `$PDK_ROOT` and
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests, `signoff run signoff/kokomo_spp.toml --only lock,design,bench,mutants`,
-the flow through placement with its constraint checks, `signoff run --early`
-on the placed database and the floorplan check.
+tests, the table check, `signoff run signoff/kokomo_spp.toml --only
+lock,design,bench,coverage,mutants`, the reset X simulation of the RTL, the
+flow through placement with its constraint checks, `signoff run --early` on
+the placed database and the floorplan check.
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/kokomo_spp` |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make stitch` | stitches the four scan chains on the placed design |
-| `make scan-shift` | flushes a pattern through every chain of the stitched netlist |
+| `make cts`, `make groute` | clock tree with timing repair, global route with repair and antenna diodes |
+| `make route` | detailed route, fill and antenna rounds |
+| `make eco` | extraction, then repair on the extracted design and rerouting of the changed nets |
+| `make final`, `make gds` | final database, netlist and SPEF, then the GDS and its picture |
+| `make signoff` | everything to GDS, the whole `signoff run` (recorded in `runs/signoff.csv`) and the scripts below |
+| `make scan-shift-final` | flushes a pattern through every chain of the final netlist |
+| `make reset-x` | four-state simulation of the RTL and the final netlist after reset |
+| `make clock-report` | clock skew, insertion delay, SRAM offsets and utilization of the final design |
+| `make power-final` | power of the final netlist with its SPEF, from the idle, half-load and sustained runs |
+| `make grid-current` | the grid's current density against the technology LEF's limits |
 | `make early` | `signoff run --early` on the placed database |
-| `make power-placed` | power of the placed netlist from the idle, half-load and sustained runs |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the model |
 | `python3 model/gen_tables.py` | regenerates `rtl/spp_tables_pkg.sv` from the model |
+
+Each stage saves a database and runs again only when the content of its
+inputs changes. OpenROAD runs with 8 threads.
 
 ## Contents
 
