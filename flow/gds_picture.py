@@ -4,14 +4,13 @@
 #
 #   klayout -zz -rd gds_file=final.gds -rd png_file=final_gds.png -r flow/gds_picture.py
 #
-# Shows the macros' outlines and the routing layers Metal2 to TopMetal1, at
-# a width of 1,200 pixels.
+# Shows Metal3 to TopMetal1 at a width of 1,000 pixels; the lower layers
+# only fill the picture.
 
 import pya
 
 # IHP SG13G2 layer numbers (layer/datatype 0 = drawing) and colours
 LAYERS = [
-    ("Metal2", 10, 0xd08020),
     ("Metal3", 30, 0x20a0d0),
     ("Metal4", 50, 0x40c040),
     ("Metal5", 67, 0xc040c0),
@@ -29,7 +28,7 @@ for name, number, colour in LAYERS:
     props.name = name
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 1
+    props.dither_pattern = 0
     props.transparent = True
     view.insert_layer(view.end_layers(), props)
 
@@ -39,7 +38,7 @@ view.set_config("text-visible", "false")
 view.zoom_fit()
 
 box = view.active_cellview().cell.dbbox()
-width = 1200
+width = 1000
 height = int(width * box.height() / box.width())
 view.save_image(png_file, width, height)
 print(f"picture {png_file}: {width} x {height} pixels")

@@ -96,8 +96,10 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds
 	    -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
 	    -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 
-$(STAMPS)/final_picture: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$(BUILD_DIR)/final.def flow/picture.py)
+# With fill in every row, the placement picture shows nothing of the routed
+# design, so the routed picture is drawn from the GDS's upper metals.
+$(STAMPS)/final_picture: $(BUILD_DIR)/final.gds FORCE
+	$(call stamp,$(BUILD_DIR)/final.gds flow/gds_picture.py)
 
 $(REPORTS)/final.png: $(STAMPS)/final_picture
-	$(call run,final_picture,$(KLAYOUT) -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$@ -r flow/picture.py)
+	$(call run,final_picture,$(KLAYOUT) -rd gds_file=$(BUILD_DIR)/final.gds -rd png_file=$@ -r flow/gds_picture.py)
