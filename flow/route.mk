@@ -63,8 +63,24 @@ $(STAMPS)/extract: $(BUILD_DIR)/9_route.odb FORCE
 $(BUILD_DIR)/9_route.spef: $(STAMPS)/extract
 	$(call run,9_extract,EXTRACT_ODB=$(BUILD_DIR)/9_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(STAMPS)/eco: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef FORCE
-	$(call stamp,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco.tcl $(SDC) $(ROUTE_CONFIG))
+# The eco runs in two stages with an extraction between them: eco_edit adds
+# port and clock leaf buffers, and eco repairs on the extracted result.
+ECO_COMMON := flow/eco_begin.tcl flow/eco_end.tcl $(SDC) $(ROUTE_CONFIG)
+
+$(STAMPS)/eco_edit: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef FORCE
+	$(call stamp,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_edit.tcl $(ECO_COMMON))
+
+$(BUILD_DIR)/9_eco_edit.odb: $(STAMPS)/eco_edit
+	$(call run,9_eco_edit,$(OPENROAD) flow/eco_edit.tcl)
+
+$(STAMPS)/eco_edit_extract: $(BUILD_DIR)/9_eco_edit.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_edit.odb flow/extract.tcl $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/9_eco_edit.spef: $(STAMPS)/eco_edit_extract
+	$(call run,9_eco_edit_extract,EXTRACT_ODB=$(BUILD_DIR)/9_eco_edit.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/eco: $(BUILD_DIR)/9_eco_edit.odb $(BUILD_DIR)/9_eco_edit.spef FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_edit.odb $(BUILD_DIR)/9_eco_edit.spef flow/eco.tcl $(ECO_COMMON))
 
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)

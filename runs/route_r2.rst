@@ -102,10 +102,10 @@ slow, 12% less at fast). The clock-slew misses lie on leaf nets of the
 gated branches that span up to 500 um, such as one sg13g2_buf_8 driving
 three flops over 164 x 344 um.
 
-The eco stage now inserts sg13g2_buf_4 port buffers, moves the far loads
-of a long clock leaf to a copy of its driver placed among them, and
-repairs with slew and capacitance margins of 20% and 30% and a hold margin
-of 0.08 ns. Run R3 gives the figures after.
+The fix adds sg13g2_buf_4 port buffers, buffers the far flops of long
+clock leaves, and repairs with slew and capacitance margins of 20% and 30%
+and a hold margin of 0.08 ns. A first try in one eco pass (Run R3) made
+things worse; the two-pass eco of Run R4 followed.
 
 The clock report's skew and insertion misses come from the tree's
 structure: each clock gate is a sink of the register tree, so every gated

@@ -1,0 +1,65 @@
+# ============================================================================
+# eco_edit.tcl : port buffers and clock leaf buffers on the routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] config_route.tcl]
+set eco_name       eco_edit
+set eco_input_odb  $build_dir/9_route.odb
+set eco_input_spef $build_dir/9_route.spef
+set eco_output_odb $build_dir/9_eco_edit.odb
+source [file join $flow_dir eco_begin.tcl]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Sign-off wants a buffer between each switching port and the logic, and R2
+# had 159 ports straight on flops and gates.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Long clock leaves
+# ----------------------------------------------------------------------------
+
+# On leaf nets that span several hundred um, the far flops saw up to 250 ps
+# of clock slew at the typical corner in R2 (limit 150 ps), where the slow
+# corner read 0.30 ns. The flops of a leaf over leaf_slew at the slow corner
+# move behind a buffer placed among them. This runs apart from the repairs,
+# so that the eco stage times the new leaves on extracted wires.
+set leaf_slew   0.17
+set leaf_buffer sg13g2_buf_8
+set dbu [$block getDbUnitsPerMicron]
+
+set far_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $leaf_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far_pins [[$iterm getNet] getName] [list $pin $iterm]
+}
+
+set leaf 0
+dict for {net_name members} $far_pins {
+    set pins  {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign $member pin iterm
+        lappend pins $pin
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    set buffer [insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location \
+        -buffer_name eco_leaf_$leaf -net_name eco_leaf_${leaf}_net]
+    if {[catch {$buffer findITerm X} output]} {
+        set output [[sta::sta_to_db_inst $buffer] findITerm X]
+    }
+    [$output getNet] setSigType CLOCK
+    puts [format "clock leaf %-50s %2d flops behind %s" $net_name $count [[$output getInst] getName]]
+    incr leaf
+}
+puts "clock leaf buffers: $leaf"
+
+source [file join $flow_dir eco_end.tcl]
