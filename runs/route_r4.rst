@@ -116,8 +116,25 @@ accumulate channel, where R4's added buffers raised the current over R2's
 4. Open
 =======
 
-A trial (R5, in a build folder of its own) moves the hold repair into the
-first eco pass, so that the second pass repairs slew on extracted hold
-cells, and buffers SRAM outputs on nets over 200 um. The drop needs a
-strap or a wider grid near the channel's east end, which is a new power
-grid and a full rebuild. Both are left for the next run.
+A trial (R5) ran the eco on a copy of the same routed database by hand,
+with the hold repair moved into the first pass and a sg13g2_buf_4 at each
+SRAM output whose net spans over 200 um (85 of them); its scripts were not
+kept. Sign-off's electrical, slack and clocks checks on it gave the
+following, against R4:
+
+================================  =====================  =====================
+Item                              R4                     R5 trial
+================================  =====================  =====================
+SRAM A_DIN pins over slew, slow   6, worst 0.900 ns      9, worst 0.778 ns
+SRAM outputs over 64 fF           3, worst 73.3 fF       0
+setup, func, slow                 +0.082 ns              -0.049 ns at
+                                                         ``u_acc3`` A_DIN[30]
+hold, fast                        +0.030 ns              +0.037 ns
+clock pins over 150 ps, typical   0                      1 (203 ps)
+================================  =====================  =====================
+
+So the SRAM output buffers clear the capacitance misses, but the hold
+repair's place is not what drives the A_DIN slews, which stay on
+``u_ct_h`` in both. Their cause is still open, as is the drop at the
+channel's east end, which needs a strap or a wider grid there and so a new
+power grid and a full rebuild.
