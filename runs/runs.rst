@@ -30,6 +30,7 @@ R1     ccae0d7      sign-off     -0.826    .         -0.554  0         .      . 
 R2     ea65acd      sign-off     +0.308    0         -0.0015 0         0      2,533,781       route_r2.rst
 R3     scratch      eco          +0.629    0         -0.061  .         .      .               route_r3.rst
 R4     f098cb5      sign-off     +0.082    0         +0.030  0         0      2,545,861       route_r4.rst
+R5     scratch      timing       -0.049    -0.049    +0.037  .         .      .               route_r4.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -42,7 +43,9 @@ R1 and R2 give the whole sign-off run's figures on the routed design,
 with extracted parasitics: setup at the slow corner, and the worst hold of
 either mode at any corner (R1 at the slow corner, R2 and R4 at the fast
 one). R3 was a trial of the eco stage on R2's routed database, judged on
-OpenRCX's nominal extraction, with no sign-off run. R1's
+OpenRCX's nominal extraction, with no sign-off run; R5 was a trial on the
+same database, judged by sign-off's electrical, slack and clocks checks
+alone. R1's
 DRC check had not ended when the machine stopped, and its area was not
 kept. R2's area is OpenROAD's design area of the final database.
 A dot means that the run gives no such figure.

@@ -22,7 +22,10 @@ the TopMetal1 straps of the grid (run R4).
 The design is not signed off. It is routed to GDS with `make gds`, and
 `make signoff` runs the whole `signoff run` and the project's own scripts
 on it. The RTL is frozen (see below). The last whole run is R4, on the
-flow of commit `f098cb5`.
+flow of commit `f098cb5`. R4 reused R2's stages up to detailed routing,
+which its flow leaves unchanged (each stage runs again only when the
+content of its inputs changes); a rebuild of this flow from a clean
+checkout has not been run yet.
 
 Closed in R4 at sign-off: lock, design, bench, size, structure, antenna,
 placement, coverage, grid, equiv, macros, crossings, parasitics, corners,
