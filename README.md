@@ -86,7 +86,8 @@ report, a review or a failing test, given in its commit message.
 
 The project needs the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS signs the design off), Yosys with `read_slang`,
-OpenROAD, Verilator, KLayout, Python 3 and the IHP SG13G2 kit with
+OpenROAD, Verilator, Icarus Verilog (the reset X simulation), KLayout,
+Python 3 and the IHP SG13G2 kit with
 OpenROAD-flow-scripts' ihp-sg13g2 platform (under `$PDK_ROOT` and
 `$FLOW_HOME`).
 
