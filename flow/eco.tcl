@@ -25,9 +25,14 @@ set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # scan_en switches between shift and capture, so its buffer tree is
 # repaired with the port free: held at 0, its nets were left at up to
 # 1.35 ns of slew at global route (R2), against 0.8 ns.
+# The wire repeaters that repair_design adds get no extracted wire of their
+# own, and it sized some as sg13g2_buf_1 on 395 um nets into SRAM pins
+# (R4, 0.90 ns of slew), so the smallest buffers are left out here.
 set_max_transition $max_slew [current_design]
 unset_case_analysis [get_ports scan_en]
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 

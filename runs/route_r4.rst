@@ -135,6 +135,30 @@ clock pins over 150 ps, typical   0                      1 (203 ps)
 
 So the SRAM output buffers clear the capacitance misses, but the hold
 repair's place is not what drives the A_DIN slews, which stay on
-``u_ct_h`` in both. Their cause is still open, as is the drop at the
-channel's east end, which needs a strap or a wider grid there and so a new
+``u_ct_h`` in both. In R4's final database each of those pins hangs on a
+wire repeater that repair_design added as sg13g2_buf_1, driving about
+395 um of wire to the macro:
+
+.. code-block:: text
+
+   A_DIN[55] net net22475 span 394.692 driver wire22479 sg13g2_buf_1
+   A_DIN[51] net net22474 span 395.652 driver wire22478 sg13g2_buf_1
+
+The repeater's own net has no extracted wire in the eco session, so it
+looked lightly loaded. A second trial (R6) reran only the eco pass of R4
+with sg13g2_buf_1 and sg13g2_buf_2 left out of repair_design, and
+sign-off's electrical, slack and clocks checks on it gave:
+
+================================  =====================  =====================
+Item                              R4                     R6 trial
+================================  =====================  =====================
+SRAM pins over slew               6, worst 0.900 ns      0
+SRAM outputs over 64 fF, slow     3, worst 73.3 fF       5, worst 73.3 fF
+setup, func, slow                 +0.082 ns              +0.076 ns
+hold, worst corner                +0.030 ns              +0.028 ns
+clocks                            pass                   pass
+================================  =====================  =====================
+
+That change is now in the eco stage; it has had no whole sign-off run. The SRAM outputs need R5's buffers as well, and the drop at
+the channel's east end needs a strap or a wider grid there, which is a new
 power grid and a full rebuild.

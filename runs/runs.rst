@@ -31,6 +31,7 @@ R2     ea65acd      sign-off     +0.308    0         -0.0015 0         0      2,
 R3     scratch      eco          +0.629    0         -0.061  .         .      .               route_r3.rst
 R4     f098cb5      sign-off     +0.082    0         +0.030  0         0      2,545,861       route_r4.rst
 R5     scratch      timing       -0.049    -0.049    +0.037  .         .      .               route_r4.rst
+R6     scratch      timing       +0.076    0         +0.028  .         .      .               route_r4.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -43,7 +44,7 @@ R1 and R2 give the whole sign-off run's figures on the routed design,
 with extracted parasitics: setup at the slow corner, and the worst hold of
 either mode at any corner (R1 at the slow corner, R2 and R4 at the fast
 one). R3 was a trial of the eco stage on R2's routed database, judged on
-OpenRCX's nominal extraction, with no sign-off run; R5 was a trial on the
+OpenRCX's nominal extraction, with no sign-off run; R5 and R6 were trials on the
 same database, judged by sign-off's electrical, slack and clocks checks
 alone. R1's
 DRC check had not ended when the machine stopped, and its area was not

@@ -25,7 +25,10 @@ on it. The RTL is frozen (see below). The last whole run is R4, on the
 flow of commit `f098cb5`. R4 reused R2's stages up to detailed routing,
 which its flow leaves unchanged (each stage runs again only when the
 content of its inputs changes); a rebuild of this flow from a clean
-checkout has not been run yet.
+checkout has not been run yet. Since R4 the eco stage also leaves the two
+smallest buffers out of its electrical repair. In trial R6 that cleared
+the SRAM input slews (sign-off's electrical, slack and clocks checks only;
+see `runs/route_r4.rst`), but it has had no whole run.
 
 Closed in R4 at sign-off: lock, design, bench, size, structure, antenna,
 placement, coverage, grid, equiv, macros, crossings, parasitics, corners,
