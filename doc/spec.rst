@@ -626,8 +626,9 @@ halo, so that every rail keeps its via stacks.
 ==============
 
 The RTL is frozen at commit 046cf59, with ``design.json`` as of commit
-f302d37: no file under ``rtl/`` has changed since, through the first routed
-run and its sign-off. The outline at freeze is given in the following table.
+f302d37. No file under ``rtl/`` has changed since, through the routed runs
+R1 to R4 and their sign-off runs. The outline at freeze is given in the
+following table.
 
 =====================  =================================
 Figure                 Value
