@@ -76,7 +76,7 @@ $(BUILD_DIR)/3_floorplan.odb: $(STAMPS)/floorplan
 	$(call run,3_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 $(STAMPS)/pdn: $(BUILD_DIR)/3_floorplan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_floorplan.odb flow/pdn.tcl $(CONFIG))
+	$(call stamp,$(BUILD_DIR)/3_floorplan.odb flow/pdn.tcl flow/check_rails.tcl $(CONFIG))
 
 $(BUILD_DIR)/4_pdn.odb: $(STAMPS)/pdn
 	$(call run,4_pdn,$(OPENROAD) flow/pdn.tcl)

@@ -62,4 +62,45 @@ dict for {net_name members} $far_pins {
 }
 puts "clock leaf buffers: $leaf"
 
+# ----------------------------------------------------------------------------
+# SRAM output buffers
+# ----------------------------------------------------------------------------
+
+# The SRAM outputs allow 64 fF. repair_design leaves the macros' long output
+# nets unbuffered, and in R4 three A_DOUT nets read 66 to 73 fF at sign-off's
+# slow corner. Each output net that spans over sram_span gets a buffer at
+# the macro's pin, so that the pin drives one short wire; the eco stage then
+# times the new nets on extracted wires. In the R5 trial, 85 nets took one
+# and no SRAM output was left over its limit.
+set sram_span   200.0
+set sram_buffer sg13g2_buf_4
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            lassign [$other getAvgXY] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+        }
+        if {[llength $xs] < 2} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+        if {$span <= $sram_span} continue
+        lassign [$iterm getAvgXY] found x y
+        set name eco_sram_$sram_buffers
+        insert_buffer -buffer_cell $sram_buffer -net [sta::find_net [$net getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "sram output %-40s %7.1f um: %s" "[$inst getName]/[[$iterm getMTerm] getName]" $span $name]
+        incr sram_buffers
+    }
+}
+puts "sram output buffers: $sram_buffers"
+
 source [file join $flow_dir eco_end.tcl]
