@@ -37,28 +37,59 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend far_pins [[$iterm getNet] getName] [list $pin $iterm]
 }
 
-set leaf 0
-dict for {net_name members} $far_pins {
-    set pins  {}
-    set sum_x 0
-    set sum_y 0
+# The far flops of one leaf are grouped by place, each group within
+# leaf_group um (x + y) of its first flop, and each group gets a buffer at
+# its mean. A single buffer at the mean of all far flops of a leaf fell
+# inside u_acc2 in trial R7 and was legalized above it, 270 um from one of
+# its two flops, which then saw 155 ps of clock slew at the typical corner.
+set leaf_group 60.0
+
+proc leaf_groups {members dbu reach} {
+    set groups {}
     foreach member $members {
         lassign $member pin iterm
-        lappend pins $pin
         lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] seed_x seed_y entries
+            if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $reach} {
+                lappend entries [list $pin $x $y]
+                lset groups $i [list $seed_x $seed_y $entries]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list [list $pin $x $y]]]
+        }
     }
-    set count [llength $pins]
-    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
-    set buffer [insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location \
-        -buffer_name eco_leaf_$leaf -net_name eco_leaf_${leaf}_net]
-    if {[catch {$buffer findITerm X} output]} {
-        set output [[sta::sta_to_db_inst $buffer] findITerm X]
+    return $groups
+}
+
+set leaf 0
+dict for {net_name members} $far_pins {
+    foreach group [leaf_groups $members $dbu $leaf_group] {
+        set pins  {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry [lindex $group 2] {
+            lassign $entry pin x y
+            lappend pins $pin
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+        set buffer [insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location \
+            -buffer_name eco_leaf_$leaf -net_name eco_leaf_${leaf}_net]
+        if {[catch {$buffer findITerm X} output]} {
+            set output [[sta::sta_to_db_inst $buffer] findITerm X]
+        }
+        [$output getNet] setSigType CLOCK
+        puts [format "clock leaf %-50s %2d flops behind %s at (%.1f, %.1f)" $net_name $count \
+                  [[$output getInst] getName] {*}$location]
+        incr leaf
     }
-    [$output getNet] setSigType CLOCK
-    puts [format "clock leaf %-50s %2d flops behind %s" $net_name $count [[$output getInst] getName]]
-    incr leaf
 }
 puts "clock leaf buffers: $leaf"
 
