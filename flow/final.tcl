@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] config_route.tcl]
 set_thread_count $thread_count
 
-read_db $build_dir/9_eco.odb
+read_db $build_dir/9_eco_setup.odb
 
 define_corners slow fast
 read_liberty -corner slow $cell_lib

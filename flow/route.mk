@@ -47,7 +47,7 @@ ROUTE_CONFIG := flow/config_route.tcl $(CONFIG)
 .PHONY: route eco final gds
 
 route: $(BUILD_DIR)/9_route.odb
-eco:   $(BUILD_DIR)/9_eco.odb
+eco:   $(BUILD_DIR)/9_eco_setup.odb
 final: $(BUILD_DIR)/final.odb
 gds:   $(BUILD_DIR)/final.gds $(REPORTS)/final.png
 
@@ -85,8 +85,22 @@ $(STAMPS)/eco: $(BUILD_DIR)/9_eco_edit.odb $(BUILD_DIR)/9_eco_edit.spef FORCE
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
 
-$(STAMPS)/final: $(BUILD_DIR)/9_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_eco.odb flow/final.tcl $(SDC) $(ROUTE_CONFIG))
+# A last pass on the extracted eco result turns hold delay cells on setup
+# misses into buffers where hold allows it (flow/eco_setup.tcl).
+$(STAMPS)/eco_extract: $(BUILD_DIR)/9_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco.odb flow/extract.tcl $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/9_eco.spef: $(STAMPS)/eco_extract
+	$(call run,9_eco_extract,EXTRACT_ODB=$(BUILD_DIR)/9_eco.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/eco_setup: $(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/9_eco.spef FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/9_eco.spef flow/eco_setup.tcl $(ECO_COMMON))
+
+$(BUILD_DIR)/9_eco_setup.odb: $(STAMPS)/eco_setup
+	$(call run,9_eco_setup,$(OPENROAD) flow/eco_setup.tcl)
+
+$(STAMPS)/final: $(BUILD_DIR)/9_eco_setup.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_setup.odb flow/final.tcl $(SDC) $(ROUTE_CONFIG))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
 	$(call run,10_final,$(OPENROAD) flow/final.tcl)

@@ -1,0 +1,128 @@
+# ============================================================================
+# eco_setup.tcl : setup paths slowed by hold delay cells, on the routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] config_route.tcl]
+set eco_name       eco_setup
+set eco_input_odb  $build_dir/9_eco.odb
+set eco_input_spef $build_dir/9_eco.spef
+set eco_output_odb $build_dir/9_eco_setup.odb
+source [file join $flow_dir eco_begin.tcl]
+
+# ----------------------------------------------------------------------------
+# Delay cells on setup paths
+# ----------------------------------------------------------------------------
+
+# The eco stage repairs hold after setup, and it sees the new delay cells'
+# nets without wire. In R8 one such cell, sg13g2_dlygate4sd3_1 next to its
+# driver above u_acc2, drove a flop in the accumulate channel across the
+# macro: the routed wire went round the macro (141 fF), the cell took
+# 1.35 ns, and sign-off read -1.049 ns of setup into
+# u_cross_spectral.cs_pv[26] with hold there at +0.56 ns.
+#
+# This stage reads the routed, extracted design. For each endpoint under
+# setup_target, the delay cells on its worst path become sg13g2_buf_4 (same
+# row, narrower, so no cell moves), the slowest first, while the worst hold
+# slack through the cell stays at hold_guard or more with scan_en free (both
+# modes). A swap that breaks the guard is undone. The targets allow for
+# sign-off's 12% more capacitance at the slow corner and 12% less at the
+# fast one, which this session's nominal extraction does not show (R8 read
+# -0.855 ns here for sign-off's -1.049).
+set setup_target 0.30
+set hold_guard   0.10
+set swap_master  sg13g2_buf_4
+set delay_master_pattern {^sg13g2_dlygate4sd[123]_1$}
+
+set db [ord::get_db]
+set buffer_master [$db findMaster $swap_master]
+
+# Setup is searched in the functional mode (scan_en at 0, as the SDC holds
+# it; left free, scan_en's own paths to the SE pins would be searched). Hold
+# is checked with scan_en free, so that scan paths through a cell count.
+proc hold_through {pin} {
+    unset_case_analysis [get_ports scan_en]
+    set path_end [lindex [find_timing_paths -through $pin -path_delay min] 0]
+    set slack [expr {$path_end eq "" ? 1e9 : [sta::time_sta_ui [$path_end slack]]}]
+    set_case_analysis 0 [get_ports scan_en]
+    return $slack
+}
+
+proc endpoint_slack {pin} {
+    set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path_end eq ""} { return 1e9 }
+    return [sta::time_sta_ui [$path_end slack]]
+}
+
+# Delay cells on the worst setup path into a pin, slowest first, from the
+# path report
+proc path_delay_cells {pin pattern report_file} {
+    tee -file $report_file -quiet [list report_checks -to $pin -path_delay max -format full -digits 3]
+    set handle [open $report_file]
+    set text [read $handle]
+    close $handle
+    set cells {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*\S+\s+\S+\s+\S+\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/X\s+\((\S+)\)} $line -> delay time inst master]
+            || [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/X\s+\((\S+)\)} $line -> delay time inst master]} {
+            if {[regexp $pattern $master]} {
+                lappend cells [list $inst $delay]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $cells]
+}
+
+set swaps 0
+set undone 0
+set tried {}
+set scratch $report_dir/eco_setup_path.rpt
+for {set round 1} {$round <= 10} {incr round} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $setup_target] {
+        if {[$path_end is_output_delay] || ![$path_end is_check]} continue
+        lappend ends [[$path_end vertex] pin]
+    }
+    if {[llength $ends] == 0} break
+    set changed 0
+    foreach pin $ends {
+        set name [get_full_name $pin]
+        set before_slack [endpoint_slack $pin]
+        if {$before_slack >= $setup_target} continue
+        foreach entry [path_delay_cells $pin $delay_master_pattern $scratch] {
+            lassign $entry inst_name delay
+            if {[dict exists $tried $inst_name]} continue
+            dict set tried $inst_name 1
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+            }
+            set old_master [$inst getMaster]
+            $inst swapMaster $buffer_master
+            set out [get_pins $inst_name/X]
+            set hold [hold_through $out]
+            if {$hold < $hold_guard} {
+                $inst swapMaster $old_master
+                incr undone
+                puts [format "keep %-30s %s, %.3f ns: hold through it would be %.3f ns" \
+                          $inst_name [$old_master getName] $delay $hold]
+                continue
+            }
+            incr swaps
+            incr changed
+            set now [endpoint_slack $pin]
+            puts [format "swap %-30s %s -> %s on %s: setup %.3f -> %.3f ns, hold through it %.3f ns" \
+                      $inst_name [$old_master getName] $swap_master $name $before_slack $now $hold]
+            set before_slack $now
+            if {$now >= $setup_target} break
+        }
+        if {$before_slack < $setup_target} {
+            puts [format "endpoint %s stays at %.3f ns of setup" $name $before_slack]
+        }
+    }
+    if {$changed == 0} break
+}
+puts "delay cells swapped to $swap_master: $swaps, kept for hold: $undone"
+timing_summary $report_dir/eco_setup_timing_after_swaps.rpt
+
+source [file join $flow_dir eco_end.tcl]

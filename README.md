@@ -109,7 +109,7 @@ the placed database and the floorplan check.
 | `make stitch` | stitches the four scan chains on the placed design |
 | `make cts`, `make groute` | clock tree with timing repair, global route with repair and antenna diodes |
 | `make route` | detailed route, fill and antenna rounds |
-| `make eco` | extraction, then repair on the extracted design and rerouting of the changed nets |
+| `make eco` | extraction, repair on the extracted design and rerouting of the changed nets, then a last pass that turns hold delay cells on setup misses into buffers where hold allows it |
 | `make final`, `make gds` | final database, netlist and SPEF, then the GDS and its picture |
 | `make signoff` | everything to GDS, the whole `signoff run` (recorded in `runs/signoff.csv`) and the scripts below |
 | `make scan-shift-final` | flushes a pattern through every chain of the final netlist |
