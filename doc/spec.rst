@@ -619,8 +619,10 @@ output on the east edge at mid-height (Metal3), and the ring pins on the south
 edge. Signals use Metal1 to Metal5. The grid has Metal1 rails joined by via
 stacks to TopMetal1 straps of 2.2 um at a 75.6 um pitch (TopMetal1 carries
 the block's supply pins), and Metal5 straps at a 20.16 um pitch over the
-macros, joining their Metal4 supply pins. Rows stop 1 um short of each macro
-halo, so that every rail keeps its via stacks.
+macros, joining their Metal4 supply pins. The macro grid's halo is 19 um,
+1 um inside the 20 um placement halo, so that the rails along the macros'
+edges keep their via stacks; the power grid stage fails if any crossing of a
+rail and a strap of the same net has no stack.
 
 14. RTL freeze
 ==============
