@@ -65,9 +65,10 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - SRAM inputs need about 1.05 ns of hold at the slow corner
      - serious
      - hold budgeted at both corners, repair with both corners loaded
-     - routed sign-off run R4, hold in both modes: +0.112 ns at the slow
-       corner, +0.077 ns typical and +0.030 ns fast (worst path into
-       ``u_ct_v`` A_DIN[58]); R2 had missed by 1.5 ps on one input path
+     - routed sign-off run R9 (clean checkout), hold in func mode +0.168 ns
+       at the slow corner, +0.100 ns typical and +0.037 ns fast; in shift
+       mode +0.179, +0.100 and +0.037 ns (worst SRAM input path into
+       ``u_ct_v`` A_DIN[31]); R2 had missed by 1.5 ps on one input path
    * - DR-07
      - the cell split is below the multipliers' structural minimum
      - serious
@@ -89,9 +90,9 @@ and the test or run that covers it. Bench runs are named by their plusargs
        ring-to-core chain crossings risk hold
      - minor
      - lockup latch at every crossing in either direction
-     - routed sign-off run R4, shift-mode hold +0.112 ns slow and
-       +0.030 ns fast, lockup latch path with 18.8 ns of setup slack; scan
-       shift simulation of R4's final netlist passes on all four chains
+     - routed sign-off run R9, shift-mode hold +0.179 ns slow and
+       +0.037 ns fast, lockup latch path with 19.5 ns of setup slack; scan
+       shift simulation of R9's final netlist passes on all four chains
    * - DR-11
      - noise-level bins round to zero, so 0/0 is common
      - minor

@@ -629,7 +629,7 @@ rail and a strap of the same net has no stack.
 
 The RTL is frozen at commit 046cf59, with ``design.json`` as of commit
 f302d37. No file under ``rtl/`` has changed since, through the routed runs
-R1 to R4 and their sign-off runs. The outline at freeze is given in the
+R1 to R9 and their sign-off runs. The outline at freeze is given in the
 following table.
 
 =====================  =================================

@@ -32,6 +32,9 @@ R3     scratch      eco          +0.629    0         -0.061  .         .      . 
 R4     f098cb5      sign-off     +0.082    0         +0.030  0         0      2,545,861       route_r4.rst
 R5     scratch      timing       -0.049    -0.049    +0.037  .         .      .               route_r4.rst
 R6     scratch      timing       +0.076    0         +0.028  .         .      .               route_r4.rst
+R7     scratch      timing       +0.204    0         +0.020  .         .      .               route_r8.rst
+R8     d185711      sign-off     -1.049    -1.049    +0.037  0         0      2,548,338       route_r8.rst
+R9     053147b      sign-off     +0.382    0         +0.037  0         0      2,548,334       route_r8.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -46,7 +49,9 @@ either mode at any corner (R1 at the slow corner, R2 and R4 at the fast
 one). R3 was a trial of the eco stage on R2's routed database, judged on
 OpenRCX's nominal extraction, with no sign-off run; R5 and R6 were trials on the
 same database, judged by sign-off's electrical, slack and clocks checks
-alone. R1's
+alone, as was R7 (the eco of commit d185711 on R4's routed database). R8
+and R9 are rebuilds from a clean checkout; R9 kept R8's stages up to the
+eco and added the eco_setup pass. R1's
 DRC check had not ended when the machine stopped, and its area was not
 kept. R2's area is OpenROAD's design area of the final database.
 A dot means that the run gives no such figure.

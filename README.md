@@ -15,69 +15,67 @@ cycles. The block holds seven SRAM macros and, at FFT_POINTS = 32, about
 The routed design above shows Metal3 to TopMetal1: the corner-turn banks
 on the north edge, the accumulator stack with its channel and the spectrum
 store on the south-east, the logic in the west strip and middle band, and
-the TopMetal1 straps of the grid (run R4).
+the TopMetal1 straps of the grid (run R9).
 
 ## Status
 
-The design is not signed off. It is routed to GDS with `make gds`, and
-`make signoff` runs the whole `signoff run` and the project's own scripts
-on it. The RTL is frozen (see below). The last whole run is R4, on the
-flow of commit `f098cb5`. R4 reused R2's stages up to detailed routing,
-which its flow leaves unchanged (each stage runs again only when the
-content of its inputs changes); a rebuild of this flow from a clean
-checkout has not been run yet. Since R4 the eco stage also leaves the two
-smallest buffers out of its electrical repair. In trial R6 that cleared
-the SRAM input slews (sign-off's electrical, slack and clocks checks only;
-see `runs/route_r4.rst`), but it has had no whole run.
+The design is not signed off: sign-off reads SIGNOFF OPEN, with 27 checks
+passed and mutants open. The last whole run is R9, `make signoff` from a
+clean checkout on commit `053147b`: every stage from synthesis to GDS
+was built in an empty build folder (R8, on commit `d185711`), and R9 reran
+the stages from the eco on, with the last eco pass added, then the whole
+`signoff run` and the project's own scripts. The RTL is frozen (see below).
+Records: `runs/route_r8.rst` and `runs/runs.rst`.
 
-Closed in R4 at sign-off: lock, design, bench, size, structure, antenna,
-placement, coverage, grid, equiv, macros, crossings, parasitics, corners,
-exceptions, constrained, sdc, power, routing, gatesim, lvs, rtl, slack
-(setup and hold in both modes at every corner) and clocks (slew and port
-skew). drc passed with no marker (862 rules, 3,624 s). The project's scan shift simulation, reset X
-simulation, power runs and grid current check pass on the final netlist.
+Closed in R9 at sign-off: design, size, bench, placement, structure,
+antenna, coverage, grid, equiv, crossings, macros, parasitics, electrical,
+slack (setup and hold in both modes at every corner), corners, clocks,
+constrained, exceptions, sdc, power, routing, gatesim, ir, lvs, rtl, drc
+(862 rules, no marker, 2,862 s) and goals. The project's scan shift
+simulation, reset X simulation, power runs and grid current check pass on
+the final netlist.
 
 Open, each in `signoff/pending` with its figure:
 
-- electrical: six SRAM data inputs of `u_ct_h` over their slew limit
-  (worst 0.900 ns against 0.595 ns, slow) and three SRAM outputs over
-  64 fF (worst 73.3 fF);
-- ir: VDD drop 3.058% against 3% at the east end of the accumulate channel;
 - mutants: 25 of 30 caught, against 26;
-- the project's clock report: flop skew 1.49 ns, SRAMs 1.12 ns ahead of
-  the mean and the latest flop at 4.22 ns, over its bounds of 0.5, 0.5 and
-  3.0 ns.
+- the project's clock report: flop skew 1.46 ns, SRAMs 1.13 ns ahead of
+  the mean and the latest flop at 4.21 ns, over its own bounds of 0.5, 0.5
+  and 3.0 ns (sign-off's clocks check passes).
+
+Weaknesses found and not yet acted on: the worst SRAM input slew has 4 ps
+of room (0.5909 ns against 0.5952, slow), and the last eco pass has acted
+on one design only.
 
 The targets are compared with measured results in the following table.
-Routed figures come from run R4 (flow of commit `f098cb5`), the others
-from the runs named; the runs are listed in `runs/runs.rst`.
+Routed figures come from run R9 (commit `053147b`), the others from the
+runs named; the runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput `tile_cycles` | at most 2,048 | 2,048 | R4 sign-off, bench |
-| Result latency after the last beat | at most 2,400 cycles | 2,212 | R4 sign-off, bench |
-| Testbench | BENCH PASS | 16 of 16 items pass | R4 sign-off |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R4 sign-off |
-| Mutants, all modules | 26 of 30 | 25 of 30 (open) | R4 sign-off |
-| Mutants, control logic | 14 of 20 | 19 of 20 | R4 sign-off |
-| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R4 sign-off |
-| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R4 |
-| Utilization | 54% at the floorplan | 53.89% at the floorplan, 59% routed | R4 |
-| Setup, 8.70 ns | no negative slack | +0.082 ns slow, +2.390 ns typical, +2.883 ns fast (func); TNS 0 | R4 sign-off |
-| Hold | no negative slack | +0.112 ns slow, +0.077 ns typical, +0.030 ns fast (func and shift alike); TNS 0 | R4 sign-off |
-| Port registers near the mean arrival | within 0.5 ns | 0.250 ns at the slow corner | R4 sign-off |
-| Clock slew at the typical corner | at most 150 ps | 119.8 ps | R4 sign-off |
-| Global route | no overflow | 0 overflow, 6.65 m | R2 (R4 reuses it) |
-| Detailed route | no violation | 0 violations, 0 antenna nets, 4.94 m | R4 |
-| DRC | no marker | 0 markers, 862 rules | R4 sign-off |
-| LVS | pass | 11 of 11 items | R4 sign-off |
-| IR drop | at most 3% | 3.058% VDD (open) | R4 sign-off |
-| Idle / sustained standard-cell power | at most 15% | 14.1% (13.04 / 92.74 mW) | R4, `make power-final` |
-| Half / sustained standard-cell power | at most 60% | 56.3% (52.25 / 92.74 mW) | R4, `make power-final` |
-| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R4, `make power-final` |
-| Grid current density | within the LEF's DC limits | Metal1 71.3%, vias 16.1% of their limits | R4, `make grid-current` |
-| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R4, `make scan-shift-final` |
-| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 1.49 ns, latest flop 4.22 ns (open) | R4, `make clock-report` |
+| Throughput `tile_cycles` | at most 2,048 | 2,048 | R9 sign-off, bench |
+| Result latency after the last beat | at most 2,400 cycles | 2,212 | R9 sign-off, bench |
+| Testbench | BENCH PASS | 16 of 16 items pass | R9 sign-off |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R9 sign-off |
+| Mutants, all modules | 26 of 30 | 25 of 30 (open) | R9 sign-off |
+| Mutants, control logic | 14 of 20 | 19 of 20 | R9 sign-off |
+| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R9 sign-off |
+| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R9 |
+| Utilization | 54% at the floorplan | 53.89% at the floorplan, 58.6% routed | R9 |
+| Setup, 8.70 ns | no negative slack | +0.382 ns slow, +2.386 ns typical, +2.881 ns fast (func); shift +18.769, +19.475, +19.566 ns; TNS 0 | R9 sign-off |
+| Hold | no negative slack | func +0.168 ns slow, +0.100 ns typical, +0.037 ns fast; shift +0.179, +0.100, +0.037 ns; TNS 0 | R9 sign-off |
+| Port registers near the mean arrival | within 0.5 ns | 0.257 ns at the slow corner | R9 sign-off |
+| Clock slew at the typical corner | at most 150 ps | 116.4 ps | R9 sign-off |
+| Global route | no overflow | 0 overflow, 6.65 m | R8 (R9 reuses it) |
+| Detailed route | no violation | 0 violations, 0 antenna nets, 4.94 m | R9 sign-off |
+| DRC | no marker | 0 markers, 862 rules | R9 sign-off |
+| LVS | pass | 11 of 11 items | R9 sign-off |
+| IR drop | at most 3% | 0.110% VDD, 0.102% VSS | R9 sign-off |
+| Idle / sustained standard-cell power | at most 15% | 14.1% (13.05 / 92.82 mW) | R9, `make power-final` |
+| Half / sustained standard-cell power | at most 60% | 56.3% (52.30 / 92.82 mW) | R9, `make power-final` |
+| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R9, `make power-final` |
+| Grid current density | within the LEF's DC limits | Metal1 24.2%, Via1 5.9% of their limits | R9, `make grid-current` |
+| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R9, `make scan-shift-final` |
+| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 1.46 ns, latest flop 4.21 ns (open) | R9, `make clock-report` |
 
 ## RTL freeze
 
