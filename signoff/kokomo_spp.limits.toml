@@ -90,3 +90,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_tile_cycles"
 max    = 2048
+
+# Outline at RTL freeze: die 2677.44 x 1693.44 um, from the 54% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4534100

@@ -60,6 +60,18 @@ module kokomo_spp_tb;
     // Sweep steps add 7.3 ns to a ring period so that the clk phase moves too
     localparam real SWEEP_STEP = RING_PERIOD + 7.3;
 
+    // Ring resets one clk period apart over the wait of a captured set. Every
+    // round starts on the common period of both clocks (500 clk and 87
+    // ring_clk periods), so the transfers keep their phase from round to round.
+    // The 28 rounds cover a transfer period of 23 clk cycles and a whole wait.
+    localparam int  WAIT_CYCLES   = 4;
+    localparam int  WAIT_ROUNDS   = 28;
+    localparam real WAIT_GRID     = 87.0 * RING_PERIOD;
+    localparam int  WAIT_SPAN     = 3;
+    localparam real WAIT_RESET_AT = 1000.0;
+    localparam int  WAIT_LOOK     = 300;
+    localparam int  WAIT_BLOCKS   = 2;
+
     typedef enum int {PACE_FULL, PACE_PAIR2, PACE_PAIR4, PACE_BUBBLES} pace_t;
     typedef enum int {PT_STREAM, PT_LONG, PT_GAPS} pt_mode_t;
     typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
@@ -485,6 +497,9 @@ module kokomo_spp_tb;
         if (judge_core && quiet) begin
             if (s_tile_tready !== 1'b0) fail("s_tile_tready high during core reset");
             if (m_result_tvalid !== 1'b0) fail("m_result_tvalid high during core reset");
+        end
+        if (judge_core && !rst_n && {m_result_tlast, m_result_tdata} !== 33'd0) begin
+            fail($sformatf("result word %b %h during core reset", m_result_tlast, m_result_tdata));
         end
 
         // A stalled word must hold until it is taken
@@ -1122,6 +1137,115 @@ module kokomo_spp_tb;
         wait_beats(third.beat_first + TILE_BEATS + 400, "reset_ring");
         ring_reset_during_traffic("after an even number of writes");
         wait_words(5 * TILE_BEATS * 3, "reset_ring");
+
+        ring_reset_wait_sweep();
+        read_back(DEFAULT_BLOCKS, DEFAULT_SCALE, "after the ring reset sweep");
+        wait_status(32'h0, 32'h0000_FFFF, 40, "after the ring reset sweep");
+    endtask
+
+    // A well-formed tile of zero samples gives 1,024 words of empty sums
+    task automatic load_zero_tile(output segment_t span);
+        span.beat_first = BEAT_DEPTH - TILE_BEATS;
+        span.beat_count = TILE_BEATS;
+        span.word_first = WORD_DEPTH - 1024;
+        span.word_count = 1024;
+        span.blocks     = DEFAULT_BLOCKS;
+        span.scale      = DEFAULT_SCALE;
+        for (int b = 0; b < TILE_BEATS; b++) begin
+            beat_mem[span.beat_first + b] = {b == TILE_BEATS - 1, b % ROW_BEATS == 0, 64'd0};
+        end
+        for (int w = 0; w < 1024; w++) begin
+            word_mem[span.word_first + w] = {w == 1023, 32'h8000_0000};
+        end
+    endtask
+
+    // Each round writes BLOCKS = 2 after the release and asserts the ring
+    // reset one clk period later than the round before. A reset that falls in
+    // the wait of a captured set makes the core load the defaults, and the
+    // tile then leaves as an accumulation of one. Elsewhere the core keeps
+    // B = 2 and no word leaves.
+    task automatic ring_reset_wait_sweep();
+        segment_t zero;
+        real round_start;
+        real offset;
+        real grid_error;
+        string pattern;
+        int received;
+        int complete;
+        int run;
+        bit wrong;
+        bit clear;
+
+        load_zero_tile(zero);
+        grid_error = WAIT_GRID / period_ns - $floor(WAIT_GRID / period_ns + 0.5);
+        if (grid_error > 1.0e-6 || grid_error < -1.0e-6) begin
+            fail($sformatf("clk period %0.3f ns does not divide %0.1f ns", period_ns, WAIT_GRID));
+            return;
+        end
+
+        // Round start and reset instants clear of every clock edge
+        round_start = WAIT_GRID * $ceil(($realtime + 3.0 * RESET_MIN_NS) / WAIT_GRID);
+        round_start = reset_start(round_start, 0.0);
+        offset = WAIT_RESET_AT;
+        do begin
+            clear = 1'b1;
+            for (int k = 0; k < WAIT_ROUNDS; k++) begin
+                if (edge_distance(round_start + offset + k * period_ns) < 0.4) clear = 1'b0;
+            end
+            if (!clear) offset += 0.37;
+        end while (!clear);
+
+        #(round_start - 2.0 * RESET_MIN_NS - $realtime);
+        assert_resets(1'b1, 1'b1);
+        pattern = "";
+        for (int k = 0; k < WAIT_ROUNDS; k++) begin
+            int tag;
+            #(round_start - $realtime);
+            rst_n = 1'b1;
+            release_ring_reset();
+            ring_issue(1'b1, ADDR_BLOCKS, 32'(WAIT_BLOCKS), 0, tag);
+            start_tiles(zero.beat_first, TILE_BEATS - 1, PACE_FULL);
+
+            #(round_start + offset + k * period_ns - $realtime);
+            assert_resets(1'b0, 1'b1);
+
+            // Last beat held until the ring reset has acted
+            wait_beats(zero.beat_first + TILE_BEATS - 1, "ring reset sweep");
+            received = words_received;
+            expect_words(zero);
+            start_tiles(zero.beat_first + TILE_BEATS - 1, 1, PACE_FULL);
+            repeat (WAIT_LOOK) @(posedge clk);
+            pattern = {pattern, (words_received > received) ? "d" : "s"};
+
+            round_start += WAIT_SPAN * WAIT_GRID;
+            #(round_start - 2.0 * RESET_MIN_NS - $realtime);
+            assert_resets(1'b1, 1'b0);
+        end
+        #(round_start - $realtime);
+        rst_n = 1'b1;
+        release_ring_reset();
+        $display("ring reset sweep over the pending wait: %s", pattern);
+
+        // Lengths of the runs of defaults
+        complete = 0;
+        wrong    = 1'b0;
+        run      = 0;
+        for (int k = 0; k <= WAIT_ROUNDS; k++) begin
+            if (k < WAIT_ROUNDS && pattern[k] == "d") begin
+                run++;
+            end else if (run > 0) begin
+                if (k - run > 0 && k < WAIT_ROUNDS) begin
+                    complete++;
+                    if (run != WAIT_CYCLES) wrong = 1'b1;
+                end
+                if (run > WAIT_CYCLES) wrong = 1'b1;
+                run = 0;
+            end
+        end
+        if (complete == 0 || wrong) begin
+            fail($sformatf("ring resets one clk period apart gave the defaults as %s, expected runs of %0d",
+                           pattern, WAIT_CYCLES));
+        end
     endtask
 
     task automatic check_after_reset(input int index, input string what);
@@ -1381,7 +1505,7 @@ module kokomo_spp_tb;
         else if (test_name == "backpressure") watchdog_cycles = 120000;
         else if (test_name == "malformed") watchdog_cycles = 40000;
         else if (test_name == "reset_core") watchdog_cycles = 90000;
-        else if (test_name == "reset_ring") watchdog_cycles = 40000;
+        else if (test_name == "reset_ring") watchdog_cycles = 90000;
         else if (test_name == "reset_min") watchdog_cycles = 90000;
         else if (test_name == "ring") watchdog_cycles = 20000;
         else if (test_name == "passthrough") watchdog_cycles = 8000;
