@@ -118,7 +118,8 @@ foreach name [dict keys $kind] {
 # Tree cells
 # ----------------------------------------------------------------------------
 
-# Walks the nets from the clock port and counts what every net drives. Only
+# Walks the nets from the clock port and counts what every net drives. Delay
+# cells, which pad early branches, count as buffers. Only
 # buffers, inverters and the clock pin of a gate are followed, so a clock
 # that reaches logic or a register's data pin shows up as "other". Antenna
 # diodes, which the flow puts at the SRAM pins, are passed over.
@@ -140,7 +141,7 @@ proc tree_cells {block port sink_insts sink_iterms} {
                 dict incr count other
                 continue
             }
-            if {[string match sg13g2_buf_* $master]} {
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 dict incr count buffers
             } elseif {[string match sg13g2_inv_* $master]} {
                 dict incr count inverters

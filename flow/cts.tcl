@@ -64,22 +64,51 @@ if {$step eq "tree"} {
     }
 
     # ------------------------------------------------------------------------
+    # Clock gates at their registers
+    # ------------------------------------------------------------------------
+
+    # Each gate is moved to the mean place of the registers that it clocks,
+    # so that its subtree starts among them; legalization later moves the few
+    # that land on a macro.
+    set gates_moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} continue
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        incr gates_moved
+    }
+    puts "clock gates moved to their registers: $gates_moved"
+
+    # ------------------------------------------------------------------------
     # Tree
     # ------------------------------------------------------------------------
 
     # Liberty limits every output to a fanout of 8, clock buffers too, so the
     # leaf clusters hold at most 8 sinks. Clock gates are sinks of the tree
-    # above them and roots of their own, so each gate is a branch point.
-    # Buffers every 200 um (not 100) took the tree from 3,673 to 2,928
-    # buffers and the latest flop from 4.60 to 3.94 ns. -balance_levels
-    # changed nothing here.
+    # above them and roots of their own, and the tree builder clusters them
+    # as macros: by default in fours up to 1,649 um apart, which gave long
+    # leaf wires, so they are clustered like registers here. Buffers every
+    # 400 um took the latest register from 3.43 to 2.93 ns at the slow
+    # corner in trials on R9's placement.
     clock_tree_synthesis \
         -root_buf sg13g2_buf_8 \
         -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
         -sink_clustering_enable \
         -sink_clustering_size $max_clock_fanout \
         -sink_clustering_max_diameter 100 \
-        -distance_between_buffers 200 \
+        -macro_clustering_size $max_clock_fanout \
+        -macro_clustering_max_diameter 150 \
+        -distance_between_buffers 400 \
         -apply_ndr none \
         -dont_use_dummy_load \
         -repair_clock_nets
@@ -91,9 +120,10 @@ if {$step eq "tree"} {
     # SRAM clock pins onto register leaves
     # ------------------------------------------------------------------------
 
-    # Each SRAM takes the nearest leaf that hangs on the port through clock
-    # buffers only and still has room under the fanout limit, so it is
-    # clocked with the free-running registers around it.
+    # Each SRAM takes the nearest clock net, at any level, that hangs on the
+    # port through clock buffers only and still has room under the fanout
+    # limit. The few free-running leaves lay up to 584 um from an SRAM, and
+    # the balance below pads the SRAMs from the earlier net instead.
     proc ungated_leaf {net port} {
         while {1} {
             foreach bterm [$net getBTerms] {
@@ -115,9 +145,9 @@ if {$step eq "tree"} {
 
     set leaves {}
     foreach net [$block getNets] {
-        if {[string match clknet_leaf_* [$net getName]]} {
-            lappend leaves $net
-        }
+        if {![string match clknet_* [$net getName]]} continue
+        if {[$net getFirstOutput] eq "NULL"} continue
+        lappend leaves $net
     }
 
     foreach entry $sram_pins {
@@ -144,9 +174,6 @@ if {$step eq "tree"} {
             [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
     }
 
-    # The few free-running leaves lie up to 830 um from an SRAM. Clock wires
-    # over 300 um get buffers, where the default length (1,319 um) would
-    # leave those leaves and the long trunks unbuffered.
     # ------------------------------------------------------------------------
     # Clock gate drivers
     # ------------------------------------------------------------------------
@@ -180,13 +207,12 @@ if {$step eq "tree"} {
     puts "clock gate drivers: $gate_drivers"
 
     estimate_parasitics -placement
-    repair_clock_nets -max_wire_length 300
 
     # ------------------------------------------------------------------------
     # Clock fanout
     # ------------------------------------------------------------------------
 
-    # The tree builder and repair_clock_nets leave a few buffers with up to 16
+    # The tree builder leaves a few buffers with up to 16
     # loads, twice the Liberty limit. A copy of the buffer, fed from the same
     # net, takes the loads on the far side of the longer axis, so both halves
     # keep the same depth.
@@ -547,6 +573,88 @@ if {$step eq "tree"} {
     puts "port branch delay cells: $delays"
     set advanced [advance_late_branches [expr {$port_arrival_window * 1e-9}]]
     puts "port branch gates advanced: $advanced"
+
+    # ------------------------------------------------------------------------
+    # Far flops of long leaves
+    # ------------------------------------------------------------------------
+
+    # Flops of a leaf whose clock slew at the slow corner exceeds leaf_slew
+    # are grouped by place, each group within leaf_group um (x + y) of its
+    # first flop, and each group gets a buffer at its mean. On the routed
+    # design of R2 such flops saw up to 250 ps at the typical corner (limit
+    # 150 ps); one buffer for all far flops of a leaf fell inside a macro in
+    # trial R7 and was legalized 270 um from one of them.
+    set leaf_slew   0.17
+    set leaf_group  60.0
+    set leaf_buffer sg13g2_buf_8
+    estimate_parasitics -placement
+
+    set far_pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max_rise] <= $leaf_slew} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        dict lappend far_pins [[$iterm getNet] getName] [list $pin $iterm]
+    }
+
+    set leaf 0
+    dict for {net_name members} $far_pins {
+        set groups {}
+        foreach member $members {
+            lassign $member pin iterm
+            lassign [$iterm getAvgXY] found x y
+            set placed 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] seed_x seed_y entries
+                if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $leaf_group} {
+                    lappend entries [list $pin $x $y]
+                    lset groups $i [list $seed_x $seed_y $entries]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list [list $pin $x $y]]]
+            }
+        }
+        foreach group $groups {
+            set pins  {}
+            set sum_x 0
+            set sum_y 0
+            foreach entry [lindex $group 2] {
+                lassign $entry pin x y
+                lappend pins $pin
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength $pins]
+            set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+            set buffer [insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location \
+                -buffer_name cts_leaf_$leaf -net_name cts_leaf_${leaf}_net]
+            if {[catch {$buffer getName}]} {
+                set buffer [sta::sta_to_db_inst $buffer]
+            }
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            incr leaf
+        }
+    }
+    puts "clock leaf buffers: $leaf"
+
+    # ------------------------------------------------------------------------
+    # Balance
+    # ------------------------------------------------------------------------
+
+    # The tree builder balances each gate as one sink, and its estimate of a
+    # gated subtree was up to 0.5 ns off, so registers spread over 1.35 ns
+    # at the slow corner in the trials. Early branches are padded into a
+    # window below the latest register, behind their gate where they can be.
+    # A window of 0.3 ns leaves 0.2 ns of the 0.5 ns skew bound to routing.
+    set clock_window 0.30
+    source $flow_dir/clock_balance.tcl
+    unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    balance_clock clk clk $clock_window
+    set_dont_use $dont_use_cells
+
     port_register_report $report_dir/cts_port_registers.rpt
 
     # ------------------------------------------------------------------------
@@ -581,6 +689,58 @@ estimate_parasitics -placement
 
 set hold_margin 0.05
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ----------------------------------------------------------------------------
+# Port and SRAM buffers
+# ----------------------------------------------------------------------------
+
+# Sign-off wants a buffer between each switching port and the logic, and R2
+# had 159 ports straight on flops and gates.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# The SRAM outputs allow 64 fF, and repair_design leaves their long output
+# nets unbuffered: in R4 three A_DOUT nets read 66 to 73 fF at sign-off's
+# slow corner. Each SRAM net that spans over sram_span gets a buffer at the
+# macro's pin, so that the pin sees one short wire. On the inputs this also
+# keeps the pin's slew clear of its 0.595 ns limit, which R9's A_DIN[33] of
+# u_ct_h met with 4 ps to spare.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set sram_span    150.0
+set sram_buffer  sg13g2_buf_4
+set sram_buffers 0
+set tie_masters  [list [lindex $tie_low 0] [lindex $tie_high 0]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set direction [[$iterm getMTerm] getIoType]
+        if {$direction ni {INPUT OUTPUT}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in $tie_masters} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= $sram_span * $dbu} continue
+        lassign [$iterm getAvgXY] found x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set name sram_buffer_$sram_buffers
+        if {$direction eq "OUTPUT"} {
+            insert_buffer -buffer_cell $sram_buffer -net [sta::find_net [$net getName]] \
+                -location $location -buffer_name $name -net_name ${name}_net
+        } else {
+            insert_buffer -buffer_cell $sram_buffer \
+                -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+                -location $location -buffer_name $name -net_name ${name}_net
+        }
+        incr sram_buffers
+    }
+}
+puts "SRAM pin buffers: $sram_buffers"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 
 set_max_transition $max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

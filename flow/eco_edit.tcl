@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_edit.tcl : port buffers and clock leaf buffers on the routed design
+# eco_edit.tcl : leaf and SRAM buffers left for the routed design
 # ============================================================================
 
 source [file join [file dirname [info script]] config_route.tcl]
@@ -10,20 +10,14 @@ set eco_output_odb $build_dir/9_eco_edit.odb
 source [file join $flow_dir eco_begin.tcl]
 
 # ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-# Sign-off wants a buffer between each switching port and the logic, and R2
-# had 159 ports straight on flops and gates.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-
-# ----------------------------------------------------------------------------
 # Long clock leaves
 # ----------------------------------------------------------------------------
 
-# On leaf nets that span several hundred um, the far flops saw up to 250 ps
-# of clock slew at the typical corner in R2 (limit 150 ps), where the slow
-# corner read 0.30 ns. The flops of a leaf over leaf_slew at the slow corner
+# The clock-tree stage already buffers far flops and the stage after it the
+# long SRAM nets, on estimated wires. What extraction still shows is fixed
+# here. On leaf nets that span several hundred um, the far flops saw up to
+# 250 ps of clock slew at the typical corner in R2 (limit 150 ps), where the
+# slow corner read 0.30 ns. The flops of a leaf over leaf_slew at the slow corner
 # move behind a buffer placed among them. This runs apart from the repairs,
 # so that the eco stage times the new leaves on extracted wires.
 set leaf_slew   0.17

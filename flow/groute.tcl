@@ -133,7 +133,9 @@ proc reroute_moved {} {
     estimate_parasitics -global_routing
 }
 
-set hold_margin  0.05
+# The hold margin is the routed eco's, so that the bulk of hold repair is
+# done here: with 0.05, R8's eco still added 732 delay cells.
+set hold_margin  0.08
 set setup_margin 0.10
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
