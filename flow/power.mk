@@ -6,6 +6,9 @@
 # so the final run takes POWER_DIR only from the command line or environment
 POWER_FINAL_DIR := $(if $(filter command line environment,$(origin POWER_DIR)),$(POWER_DIR),$(CURDIR)/build/power_final)
 
+# Folder of the three run reports, which the views build sets to its own
+POWER_REPORT_DIR ?= $(POWER_FINAL_DIR)
+
 FINAL_ODB        ?= $(BUILD_DIR)/final.odb
 FINAL_SPEF       ?= $(BUILD_DIR)/final.spef
 FINAL_PARASITICS ?= spef
@@ -24,7 +27,7 @@ GRID_TECH_LEF    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # ----------------------------------------------------------------------------
 
 power-final: $(FINAL_ODB)
-	POWER_ODB=$(FINAL_ODB) POWER_DIR=$(POWER_FINAL_DIR) \
+	POWER_ODB=$(FINAL_ODB) POWER_DIR=$(POWER_FINAL_DIR) POWER_REPORT_DIR=$(POWER_REPORT_DIR) \
 	POWER_PARASITICS=$(FINAL_PARASITICS) POWER_SPEF=$(FINAL_SPEF) \
 	flow/power/power_runs.sh
 

@@ -159,5 +159,84 @@ foreach inst [$block getInsts] {
 }
 puts $results [format "%-20s %d" flops $flops]
 puts $results [format "%-20s %d" gated_flops $gated]
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+set scene [sta::cmd_scene]
+
+proc clock_outputs_only {inst} {
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    if {[llength $outputs] == 0} {
+        return 0
+    }
+    foreach pin $outputs {
+        if {![sta::is_clock $pin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc power_sum {insts} {
+    global scene
+    set sum {0.0 0.0 0.0 0.0}
+    foreach inst $insts {
+        set sum [lmap total $sum part [sta::instance_power $inst $scene] {expr {$total + $part}}]
+    }
+    return $sum
+}
+
+# Cells of the clock group, counted so the check can show that the group
+# holds nothing but the tree's buffers and inverters and the clock gates
+set clock_buffers {}
+set clock_gates   {}
+foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_1} {
+    foreach inst [get_cells -quiet -filter "ref_name =~ $pattern" *] {
+        if {![clock_outputs_only $inst]} continue
+        if {$pattern eq "sg13g2_slgcp_1"} {
+            lappend clock_gates $inst
+        } else {
+            lappend clock_buffers $inst
+        }
+    }
+}
+set clock_cells_total [lindex [power_sum [concat $clock_buffers $clock_gates]] 3]
+
+# Flops and latches of the sequential group, without the SRAM macros
+set registers {}
+foreach inst [all_registers -cells] {
+    if {[string match RM_IHPSG13_* [get_property $inst ref_name]]} continue
+    if {[clock_outputs_only $inst]} continue
+    lappend registers $inst
+}
+set register_total [lindex [power_sum $registers] 3]
+
+# OpenSTA puts the internal power of a flop's clock pin in the sequential
+# group. It is isolated by setting every other pin of the flops and latches
+# to zero toggles at its own duty, which keeps the clock pin's when states.
+# Every activity is read before the first is set, because a read after a set
+# propagates the whole design again. The activities are left changed, so
+# this section comes last.
+set quiet_pins {}
+foreach inst $registers {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} continue
+        lappend quiet_pins $pin [lindex [get_property $pin activity] 1]
+    }
+}
+foreach {pin duty} $quiet_pins {
+    set_power_activity -pins $pin -density 0 -duty $duty
+}
+lassign [power_sum $registers] clock_pin_internal clock_pin_switching
+
+puts $results [format "%-20s %d" clock_buffers [llength $clock_buffers]]
+puts $results [format "%-20s %d" clock_gates [llength $clock_gates]]
+puts $results [format "%-20s %.6e" clock_cells_total $clock_cells_total]
+puts $results [format "%-20s %d" registers [llength $registers]]
+puts $results [format "%-20s %.6e" register_total $register_total]
+puts $results [format "%-20s %.6e" clock_pin_internal $clock_pin_internal]
+puts $results [format "%-20s %.6e" clock_pin_switching $clock_pin_switching]
 close $results
 file rename -force $out_dir/$run.power.txt.part $out_dir/$run.power.txt

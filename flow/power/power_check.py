@@ -25,6 +25,8 @@ BUFFER_SLEW_NS     = 0.10
 CLOCK_WIRE_PF_UM   = 1.44812e-4
 STEINER_FACTOR     = 0.7
 
+GROUP_TOLERANCE    = 1e-3
+
 IDLE_LIMIT         = 0.15
 HALF_LIMIT         = 0.60
 GATED_LIMIT        = 0.90
@@ -40,9 +42,16 @@ NUMBER_KEYS = (
     'unannotated_drivers', 'annotated_pins', 'unannotated_pins',
     'passthrough_in', 'passthrough_out',
     'total_internal', 'total_switching', 'total_leakage', 'total_total',
-    'clock_total', 'macro_internal', 'macro_switching', 'macro_leakage', 'macro_total',
+    'sequential_internal', 'sequential_switching', 'sequential_leakage', 'sequential_total',
+    'combinational_internal', 'combinational_switching', 'combinational_leakage', 'combinational_total',
+    'clock_internal', 'clock_switching', 'clock_leakage', 'clock_total',
+    'macro_internal', 'macro_switching', 'macro_leakage', 'macro_total',
     'flops', 'gated_flops',
+    'clock_buffers', 'clock_gates', 'clock_cells_total',
+    'registers', 'register_total', 'clock_pin_internal', 'clock_pin_switching',
 )
+GROUPS = ('sequential', 'combinational', 'clock')
+PARTS = ('internal', 'switching', 'leakage', 'total')
 
 
 class InputError(Exception):
@@ -194,12 +203,29 @@ def figures(values, buffer):
     total = internal + switching + leakage
     pins = values['annotated_pins'] + values['unannotated_pins']
     cycle_s = CLOCK_PERIOD_NS * 1e-9
+
+    # The tree estimate joins the clock group, as the built tree would
+    groups = {group: {part: values[f'{group}_{part}'] * 1e3 for part in PARTS} for group in GROUPS}
+    for part in ('internal', 'switching', 'leakage'):
+        groups['clock'][part] += tree[f'{part}_w'] * 1e3
+    groups['clock']['total'] += tree_w * 1e3
+    groups['macro'] = {part: values[f'macro_{part}'] * 1e3 for part in PARTS}
+    clock_mw = (values['clock_total'] + tree_w) * 1e3
+    clock_pins_mw = values['clock_pin_internal'] * 1e3
     return {
+        'groups': groups,
+        'clock_pins_mw': clock_pins_mw,
+        'clock_network_mw': clock_mw + clock_pins_mw,
+        'clock_share': (clock_mw + clock_pins_mw) / (total * 1e3) if total > 0 else 0.0,
+        'all_mw': total * 1e3 + values['macro_total'] * 1e3,
+        'clock_buffers': int(values['clock_buffers']),
+        'clock_gates': int(values['clock_gates']),
+        'registers': int(values['registers']),
         'total_mw': total * 1e3,
         'internal_mw': internal * 1e3,
         'switching_mw': switching * 1e3,
         'leakage_mw': leakage * 1e3,
-        'clock_mw': (values['clock_total'] + tree_w) * 1e3,
+        'clock_mw': clock_mw,
         'tree_mw': tree_w * 1e3,
         'tree_buffers': tree['buffers'],
         'tree_wire_mm': tree['wire_um'] / 1e3,
@@ -214,6 +240,10 @@ def figures(values, buffer):
     }
 
 
+def close_to(part, whole):
+    return abs(part - whole) <= GROUP_TOLERANCE * abs(whole)
+
+
 def parasitics_text(value):
     kind, _, path = value.partition(' ')
     if kind == 'spef':
@@ -221,6 +251,100 @@ def parasitics_text(value):
     if kind in ('placement', 'global_routing'):
         return f'estimated (estimate_parasitics -{kind})'
     return value
+
+
+# ----------------------------------------------------------------------------
+# Report of one run
+# ----------------------------------------------------------------------------
+
+CLOCK_GROUP_NOTE = """\
+The clock group is OpenSTA's: every cell whose outputs are all clocks, which
+here is the tree's clock buffers and inverters and the sg13g2_slgcp_1 clock
+gates, as counted above and checked against the group total. It holds their
+internal and leakage power and the switching power of the nets they drive,
+that is the clock wire and the clock pin capacitance of the flops, latches
+and SRAM macros. The internal power at a flop's or latch's own clock pin is
+booked by OpenSTA in the sequential group. It is found by setting every
+other pin of those cells to zero toggles, and is added to the clock group to
+give the clock network. The clock network does not include the clock power
+inside the SRAM macros, nor the net from each clock pin to its first
+buffer, which has no driving cell in the block."""
+
+TREE_NOTE = """\
+The clock group includes the clock tree estimate, because the placed design
+has no tree."""
+
+SRAM_NOTE = """\
+Figures marked (estimate) include the SRAM macros. Their power comes from
+the kit's typical Liberty alone, with one energy per access and no slew or
+load dependence."""
+
+
+def run_report(name, runs, ratios, header, clock_tree, verdict):
+    run = runs.get(name)
+    lines = [f'Kokomo-SPP power, {name} run', '']
+    lines += [f'{label:<24}{value}' for label, value in header]
+    if run is None:
+        lines += ['', 'no figures, because the run is missing', '']
+        lines += verdict
+        return '\n'.join(lines) + '\n'
+
+    lines += [
+        f'{"bench":<24}{run["bench"]}, window of {run["cycles"]} cycles',
+        f'{"pass-through":<24}{run["passthrough_in"]:.3f} toggles per bit and cycle in, '
+        f'{run["passthrough_out"]:.3f} out, {run["passthrough_cycles"]} cycles checked',
+        '',
+        'Power by group (mW)',
+        f'{"group":<28}{"internal":>10}{"switching":>11}{"leakage":>10}{"total":>10}{"share":>9}',
+    ]
+    groups = run['groups']
+    standard = {part: sum(groups[group][part] for group in GROUPS) for part in PARTS}
+    every = {part: standard[part] + groups['macro'][part] for part in PARTS}
+
+    def row(label, values, share):
+        return (f'{label:<28}' + ''.join(f'{values[part]:>{width}.3f}'
+                for part, width in zip(PARTS, (10, 11, 10, 10))) + f'{share:>9}').rstrip()
+
+    for group in GROUPS:
+        lines.append(row(group, groups[group], f'{groups[group]["total"] / standard["total"]:.1%}'))
+    lines.append(row('standard cells', standard, '100.0%'))
+    lines.append(row('SRAM macros (estimate)', groups['macro'], ''))
+    lines.append(row('all (estimate)', every, ''))
+
+    lines += [
+        '',
+        'Clock network (mW)',
+        f'{"clock group":<44}{groups["clock"]["total"]:>9.3f}   '
+        f'{run["clock_buffers"]} buffers and inverters, {run["clock_gates"]} clock gates',
+        f'{"flop and latch clock pins":<44}{run["clock_pins_mw"]:>9.3f}   '
+        f'internal power of {run["registers"]} cells',
+        f'{"clock network":<44}{run["clock_network_mw"]:>9.3f}',
+        f'{"share of standard-cell power":<44}{run["clock_share"]:>9.1%}',
+        f'{"share of all power (estimate)":<44}{run["clock_network_mw"] / every["total"]:>9.1%}',
+        '',
+        'Ratios over the three runs',
+    ]
+    if ratios is None:
+        lines.append('not computed, because a run is missing')
+    else:
+        idle = runs['idle']
+        lines += [
+            f'{"idle / sustained, standard cells":<44}{ratios["idle"]:>9.1%}   limit {IDLE_LIMIT:.0%}',
+            f'{"half / sustained, standard cells":<44}{ratios["half"]:>9.1%}   limit {HALF_LIMIT:.0%}',
+            f'{"idle / sustained, all (estimate)":<44}{ratios["idle_all"]:>9.1%}',
+            f'{"half / sustained, all (estimate)":<44}{ratios["half_all"]:>9.1%}',
+            f'{"clock network share of idle, standard cells":<44}{idle["clock_share"]:>9.1%}',
+            f'{"clock network share of idle, all (estimate)":<44}'
+            f'{idle["clock_network_mw"] / idle["all_mw"]:>9.1%}',
+            f'{"flops behind clock gates":<44}{ratios["gated"]:>9.1%}   '
+            f'{run["gated_flops"]} of {run["flops"]}, limit {GATED_LIMIT:.0%}',
+        ]
+    lines += ['', CLOCK_GROUP_NOTE]
+    if clock_tree == 'estimate':
+        lines += ['', TREE_NOTE]
+    lines += ['', SRAM_NOTE, '']
+    lines += verdict
+    return '\n'.join(lines) + '\n'
 
 
 def main():
@@ -232,6 +356,9 @@ def main():
     parser.add_argument('--half', required=True)
     parser.add_argument('--idle', required=True)
     parser.add_argument('--output', required=True)
+    parser.add_argument('--reports', help='folder for one report per run')
+    parser.add_argument('--database', default='-', help='database named in the reports')
+    parser.add_argument('--flow', default='-', help='flow version named in the reports')
     args = parser.parse_args()
 
     buffer = TreeBuffer(args.liberty) if args.clock_tree == 'estimate' else None
@@ -272,6 +399,17 @@ def main():
         if runs[name]['total_mw'] <= 0:
             failures.append(f'{name}: no standard-cell power')
 
+        # The group figures are read as documented only if each group holds
+        # exactly the cells counted here
+        if not close_to(values['clock_cells_total'], values['clock_total']):
+            failures.append(f'{name}: clock group holds more than the clock buffers, inverters and gates')
+        if not close_to(values['register_total'], values['sequential_total']):
+            failures.append(f'{name}: sequential group holds more than the flops and latches')
+        if values['registers'] < values['flops']:
+            failures.append(f'{name}: {int(values["registers"])} registers for {int(values["flops"])} flops')
+        if values['clock_pin_switching'] > 0 or values['clock_pin_internal'] <= 0:
+            failures.append(f'{name}: flop clock pins not isolated')
+
     if len(parasitics) > 1:
         failures.append('runs differ in parasitics: ' + '; '.join(sorted(parasitics)))
 
@@ -288,6 +426,8 @@ def main():
             failures.append(f'half/sustained {half_ratio:.1%} is above {HALF_LIMIT:.0%}')
         if gated_share < GATED_LIMIT:
             failures.append(f'{gated_share:.1%} of flops gated, below {GATED_LIMIT:.0%}')
+        idle_all_ratio = runs['idle']['all_mw'] / runs['sustained']['all_mw']
+        half_all_ratio = runs['half']['all_mw'] / runs['sustained']['all_mw']
         reference = runs['sustained']['passthrough_out']
         for name in names:
             spread = abs(runs[name]['passthrough_out'] / reference - 1) if reference > 0 else 1.0
@@ -315,6 +455,9 @@ def main():
         ('switching (mW)', 'switching_mw', '{:.3f}'),
         ('leakage (mW)', 'leakage_mw', '{:.3f}'),
         ('clock (mW)', 'clock_mw', '{:.3f}'),
+        ('flop clock pins (mW)', 'clock_pins_mw', '{:.3f}'),
+        ('clock network (mW)', 'clock_network_mw', '{:.3f}'),
+        ('clock network share', 'clock_share', '{:.1%}'),
     ]
     if args.clock_tree == 'estimate':
         rows += [
@@ -340,12 +483,35 @@ def main():
         lines.append(f'{"flops behind clock gates":<32}{gated_share:>12.1%}   '
                      f'{runs["sustained"]["gated_flops"]} of {runs["sustained"]["flops"]}, limit {GATED_LIMIT:.0%}')
         lines.append('')
-    lines.extend(f'FAIL {failure}' for failure in failures)
-    lines.append('POWER FAIL' if failures else 'POWER PASS')
+    verdict = [f'FAIL {failure}' for failure in failures]
+    verdict.append('POWER FAIL' if failures else 'POWER PASS')
+    lines.extend(verdict)
     text = '\n'.join(lines) + '\n'
     with open(args.output, 'w') as handle:
         handle.write(text)
     print(text, end='')
+
+    if args.reports:
+        ratios = None
+        if complete:
+            ratios = {
+                'idle': idle_ratio, 'half': half_ratio,
+                'idle_all': idle_all_ratio, 'half_all': half_all_ratio,
+                'gated': gated_share,
+            }
+        header = [
+            ('database', args.database),
+            ('parasitics', ', '.join(parasitics_text(value) for value in sorted(parasitics))),
+            ('clock tree', 'estimate added' if args.clock_tree == 'estimate' else 'in the database'),
+            ('corner', f'typ_1p20V_25C, clk {CLOCK_PERIOD_NS:.2f} ns'),
+            ('flow', args.flow),
+        ]
+        os.makedirs(args.reports, exist_ok=True)
+        for name in names:
+            path = os.path.join(args.reports, f'kokomo_spp_power_{name}.rpt')
+            with open(path, 'w') as handle:
+                handle.write(run_report(name, runs, ratios, header, args.clock_tree, verdict))
+
     sys.exit(1 if failures else 0)
 
 

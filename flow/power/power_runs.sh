@@ -12,6 +12,7 @@ work_dir=${POWER_DIR:?POWER_DIR names the output folder}
 parasitics=${POWER_PARASITICS:-placement}
 spef=${POWER_SPEF:-}
 jobs=${POWER_JOBS:-2}
+report_dir=${POWER_REPORT_DIR:-$work_dir}
 runs="sustained half idle"
 
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -42,10 +43,13 @@ if [ "$parasitics" = spef ]; then
 fi
 power_odb=$(cd "$(dirname "$power_odb")" && pwd)/$(basename "$power_odb")
 
-mkdir -p "$work_dir"
+mkdir -p "$work_dir" "$report_dir"
 work_dir=$(cd "$work_dir" && pwd)
+report_dir=$(cd "$report_dir" && pwd)
+flow_version=$(git -C "$root" describe --always --dirty 2>/dev/null || echo unknown)
 cd "$work_dir"
 rm -f power_summary.txt ./*.power.txt ./*.power.txt.part ./*.power.rpt ./*.sim.log ./*.vcd
+rm -f "$report_dir"/kokomo_spp_power_*.rpt
 
 # Wait for a free job slot
 throttle() {
@@ -120,4 +124,7 @@ python3 "$script_dir/power_check.py" \
     --sustained sustained.power.txt,sustained.sim.log \
     --half half.power.txt,half.sim.log \
     --idle idle.power.txt,idle.sim.log \
-    --output power_summary.txt
+    --output power_summary.txt \
+    --reports "$report_dir" \
+    --database "$power_odb" \
+    --flow "$flow_version"
