@@ -7,9 +7,11 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The layout is built first, and a failed build stops the run, since every
-# later step reads it.
+# The layout and the hand-off views are built first, and a failed build
+# stops the run, since every later step reads them. Sign-off compares the
+# views built here with the committed ones.
 make gds || exit 1
+make views-timing || exit 1
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -38,7 +40,7 @@ step() {
 step scan_shift   make scan-shift-final
 step reset_x      make reset-x
 step clocks       make clock-report
-step power        make power-final
+step power        make views
 step grid_current make grid-current
 
 echo "=== signoff"
