@@ -42,6 +42,7 @@ step reset_x      make reset-x
 step clocks       make clock-report
 step power        make views
 step grid_current make grid-current
+step views_check  make views-check
 
 echo "=== signoff"
 wait $signoff_job

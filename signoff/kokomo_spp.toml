@@ -91,3 +91,20 @@ scheme = "qualified"
 from   = ["u_regs.transfer_malformed"]
 to     = ["u_ring_node.status_malformed"]
 reason = "the core holds the malformed count from the acknowledge toggle until the next request, and the ring node captures it on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Written by 'make views' and copied by 'make views-install'
+[[rebuilt]]
+committed = "views/kokomo_spp.lef"
+built     = "build/kokomo_spp/views/kokomo_spp.lef"
+
+[[rebuilt]]
+committed = "views/kokomo_spp_slow_1p08V_125C.lib"
+built     = "build/kokomo_spp/views/kokomo_spp_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/kokomo_spp_fast_1p32V_m40C.lib"
+built     = "build/kokomo_spp/views/kokomo_spp_fast_1p32V_m40C.lib"
