@@ -18,8 +18,8 @@ interface datasheet, and the processing in the Kokomo-SPP design
 specification. These notes give what the chip must provide around the
 block.
 
-Every figure below comes from run R9, the clean-checkout build of commit
-053147b, unless another run is named. The run table of the repository lists
+Every figure below comes from run R10, the build of commit f040209 from an
+empty build folder, unless another run is named. The run table of the repository lists
 the runs.
 
 2. Pins
@@ -36,7 +36,7 @@ bus can run straight across the block. The ring pins lie on the south edge
 in the west strip. Pins on the north and south edges are on Metal2, pins on
 the west and east edges on Metal3.
 
-The pin groups of R9 are given in the following table. Positions are pin
+The pin groups of R10 are given in the following table. Positions are pin
 centres along the edge, x on the north and south edges and y on the west and
 east edges, counted from the die's south-west corner. Within a group the
 bits are placed in the order chosen by the pin placer, not in bit order, so
@@ -84,9 +84,9 @@ Port                    Edge    Layer    Pins   Position (um)
 ------------------------
 
 The pin tables of these notes were written by ``flow/pin_table.tcl``
-(``make pin-table``) from R9's final database. The script reads every block
-terminal, finds the die edge that its shape touches and prints the layer and
-the centre of the shape. The LEF abstract of section 9 is written from the
+(``make pin-table``) from R10's final database; they equal those of R9.
+The script reads every block terminal, finds the die edge that its shape
+touches and prints the layer and the centre of the shape. The LEF abstract of section 9 is written from the
 same database.
 
 3. Clocks
@@ -111,7 +111,8 @@ and the reset states, all synchronized inside the block, so the chip needs
 no phase relation between the clocks in the functional mode. The ring clock
 drives only the ring node and its register copy, 87 flops and one scan
 lockup latch behind 35 buffers and 6 clock gates. ``clk`` drives 10,186
-flops and the seven SRAM macros behind 3,130 buffers and 186 clock gates. In
+flops and the seven SRAM macros behind 3,307 buffers and delay cells and 186
+clock gates. In
 the shift mode both clocks must come from one tester source at 40 ns,
 because the scan chains cross from the ``ring_clk`` flops to the ``clk``
 flops through a lockup latch.
@@ -125,27 +126,39 @@ with derates of 0.95 (early) and 1.05 (late) on cell and net delays.
 The clock insertion delay from each clock pin to the block's clock sinks is
 given in the following table for the slow corner (1.08 V, 125 C) and the
 fast corner (1.32 V, -40 C, SRAM macros at -55 C). The figures are those of
-the project's clock report on R9's final database with its extracted
-parasitics. They will be replaced by the Liberty views of section 9 once
-those are delivered.
+the project's clock report on R10's final database with its extracted
+parasitics, over every flop, latch and SRAM clock pin.
 
 ==============  ======  ==========  ==========  ==========
 Clock           Corner  Min (ns)    Mean (ns)   Max (ns)
 ==============  ======  ==========  ==========  ==========
-``clk``         slow    2.060       3.190       4.206
-``clk``         fast    0.913       1.395       1.890
-``ring_clk``    slow    0.733       0.797       0.830
-``ring_clk``    fast    0.313       0.340       0.358
+``clk``         slow    2.277       2.666       3.209
+``clk``         fast    0.996       1.154       1.387
+``ring_clk``    slow    0.721       0.789       0.830
+``ring_clk``    fast    0.310       0.338       0.359
 ==============  ======  ==========  ==========  ==========
 
-The minimum of ``clk`` is at the clock pin of the SRAM macro ``u_ct_h``.
+The minimum of ``clk`` is at the clock pin of the SRAM macro ``u_acc1``.
+The Liberty views of section 9 carry the insertion delay that the chip
+balances to: the clock arrival at the registers of the port paths, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. Their
+values are given in the following table.
+
+==============  ======  ==========  ==========
+Clock           Corner  Min (ns)    Max (ns)
+==============  ======  ==========  ==========
+``clk``         slow    2.335       2.581
+``clk``         fast    1.025       1.133
+``ring_clk``    slow    0.690       0.763
+``ring_clk``    fast    0.291       0.322
+==============  ======  ==========  ==========
+
 The port budgets of section 4 are counted from the clock arrival at the
 block register closest to the mean, and every register on a port path lies
-within 0.257 ns of the mean at the slow corner (R9 sign-off). The chip must
-therefore clock its own registers on these paths at the block's mean
-insertion delay after the edge at the block's clock pin, which is 3.190 ns
-slow and 1.395 ns fast for ``clk``, and 0.797 ns slow and 0.340 ns fast for
-``ring_clk``.
+within 0.280 ns of the mean at the slow corner (R10 sign-off; the bound is
+0.5 ns). The chip must therefore clock its own registers on these paths
+within the Liberty views' window after the edge at the block's clock pin;
+a chip timed with the Liberty views gets these delays from them.
 
 4. Port timing
 ==============
@@ -241,13 +254,13 @@ a block strap of the same net. The block uses no TopMetal2.
 The static IR drop may be at most 3% per rail (36 mV at 1.20 V), from the
 chip's supply to every cell. This budget is shared between the chip grid and
 the block grid. The block's own drop from its TopMetal1 pins to its cells
-is given in the following table (R9 sign-off).
+is given in the following table (R10 sign-off).
 
 =====  =========  ==================
 Rail   Drop       Left to the chip
 =====  =========  ==================
-VDD    0.110%     2.890% (34.7 mV)
-VSS    0.102%     2.898% (34.8 mV)
+VDD    0.166%     2.834% (34.0 mV)
+VSS    0.130%     2.870% (34.4 mV)
 =====  =========  ==================
 
 6.3 Power
@@ -256,23 +269,24 @@ VSS    0.102%     2.898% (34.8 mV)
 The block's power at the typical corner (1.20 V, 25 C) with ``clk`` at
 8.70 ns is given in the following table for the three testbench loads, each
 with pass-through traffic. The figures come from the power reports of
-section 9, written by the current report script on R9's final database and
-SPEF. The SRAM macros have a typical power model only, so every figure that
-includes them is an estimate. The chip grid must be sized for the sustained
+section 9, written by ``make views`` on R10's final database and SPEF. The
+SRAM macros have a typical power model only, so every figure that includes
+them is an estimate. The chip grid must be sized for the sustained
 load.
 
 =========  ==============  ==============  ==============  ==============
 Load       Standard cells  SRAM macros     Total           Clock network
            (mW)            (mW, estimate)  (mW, estimate)  (mW)
 =========  ==============  ==============  ==============  ==============
-sustained  92.82           22.52           115.34          44.30
-half       52.30           6.66            58.96           25.95
-idle       13.05           0.002           13.05           7.95
+sustained  91.38           22.52           113.90          42.41
+half       51.38           6.66            58.04           24.57
+idle       12.62           0.002           12.62           7.10
 =========  ==============  ==============  ==============  ==============
 
-Idle and half-load standard-cell power are 14.1% and 56.3% of the sustained
-figure. The clock network (clock buffers, clock gates, clock wires and the
-flops' clock pins) takes 60.9% of the idle standard-cell power.
+Idle and half-load standard-cell power are 13.8% and 56.2% of the sustained
+figure. The clock network (clock buffers and delay cells, clock gates, clock
+wires and the flops' clock pins) takes 56.2% of the idle standard-cell
+power.
 
 7. Resets
 =========
@@ -319,7 +333,7 @@ Port             Dir  Width  Use
 8.2 Chains
 ----------
 
-The four chains are stitched in placement order, and their lengths in R9 are
+The four chains are stitched in placement order, and their lengths in R10 are
 given in the following table. Chain 0 begins with the ``ring_clk`` flops and
 passes to the ``clk`` flops through the block's one lockup latch
 (``sg13g2_dllrq_1``). Every chain ends on a flop with a reset, so
@@ -336,7 +350,7 @@ Chain  Flops   Lockup latches
 
 In the shift mode both clocks run at 40 ns from one source, ``rst_n`` and
 ``ring_rst_n`` have no effect, and the pass-through outputs toggle with the
-chains. The shift simulation of R9's final netlist passes on all four
+chains. The shift simulation of R10's final netlist passes on all four
 chains.
 
 8.3 SRAM test pins
@@ -374,13 +388,26 @@ power, sustained run                   ``kokomo_spp_power_sustained.rpt``    ``m
 =====================================  ====================================  ==============
 
 Both netlists hold the scan chains and the lockup latch. The power reports
-are written by the power runs (``make power-final``) into the folder named
-by ``POWER_REPORT_DIR``, which the views build sets to its own folder.
+are written by the power runs, which ``make views`` calls with the views
+folder as their report folder. The LEF abstract and both Liberty views are
+also committed in the repository's ``views`` folder (``make
+views-install``), and sign-off compares those copies with the ones just
+built. ``make views-check`` reads the LEF and Liberty views back in a small
+top, timed by OpenSTA at both corners with the port budgets of section 4,
+and holds each port's slack to the block's flat timing within 50 ps and the
+LEF's pins to the RTL top's ports and edges.
+
+On R10 the check fails at the slow corner. The slow Liberty view gives
+every output port a setup slack up to 95 ps better, and a hold slack up to
+86 ps worse, than the block's flat timing; inputs agree within 2 ps, and
+every port agrees within 24 ps at the fast corner. Until this is mended,
+the chip should take the block's outputs as 95 ps later than the slow view
+says for setup. The cause is not yet known.
 
 10. Pin list
 ============
 
-Every signal pin of R9 is listed in the following table, by edge and then
+Every signal pin of R10 is listed in the following table, by edge and then
 by position along the edge.
 
 ======================  ======  =======  =========  =========

@@ -35,6 +35,8 @@ R6     scratch      timing       +0.076    0         +0.028  .         .      . 
 R7     scratch      timing       +0.204    0         +0.020  .         .      .               route_r8.rst
 R8     d185711      sign-off     -1.049    -1.049    +0.037  0         0      2,548,338       route_r8.rst
 R9     053147b      sign-off     +0.382    0         +0.037  0         0      2,548,334       route_r8.rst
+R10a   scratch      groute       -1.152    .         .       .         .      .               route_r10.rst
+R10    f040209      sign-off     +0.205    0         +0.0004 0         0      2,545,299       route_r10.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -54,4 +56,10 @@ and R9 are rebuilds from a clean checkout; R9 kept R8's stages up to the
 eco and added the eco_setup pass. R1's
 DRC check had not ended when the machine stopped, and its area was not
 kept. R2's area is OpenROAD's design area of the final database.
+R10a was a trial of the clock tree rework with the SRAM clock pins padded
+by delay cells, stopped in detailed routing; its figure is setup at global
+route. R10 is the build of every stage from an empty build folder on
+commit 88e34a4 (flow of 6774083), with its views committed in f040209 and
+the sign-off run made on 6984285; its hold figure is the fast corner's in
+both modes (+0.000431 ns func).
 A dot means that the run gives no such figure.

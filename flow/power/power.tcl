@@ -189,10 +189,11 @@ proc power_sum {insts} {
 }
 
 # Cells of the clock group, counted so the check can show that the group
-# holds nothing but the tree's buffers and inverters and the clock gates
+# holds nothing but the tree's buffers, delay cells (the branch padding of
+# flow/clock_balance.tcl) and inverters and the clock gates
 set clock_buffers {}
 set clock_gates   {}
-foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_1} {
+foreach pattern {sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_* sg13g2_slgcp_1} {
     foreach inst [get_cells -quiet -filter "ref_name =~ $pattern" *] {
         if {![clock_outputs_only $inst]} continue
         if {$pattern eq "sg13g2_slgcp_1"} {

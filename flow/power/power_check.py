@@ -259,8 +259,8 @@ def parasitics_text(value):
 
 CLOCK_GROUP_NOTE = """\
 The clock group is OpenSTA's: every cell whose outputs are all clocks, which
-here is the tree's clock buffers and inverters and the sg13g2_slgcp_1 clock
-gates, as counted above and checked against the group total. It holds their
+here is the tree's clock buffers, delay cells and inverters and the
+sg13g2_slgcp_1 clock gates, as counted above and checked against the group total. It holds their
 internal and leakage power and the switching power of the nets they drive,
 that is the clock wire and the clock pin capacitance of the flops, latches
 and SRAM macros. The internal power at a flop's or latch's own clock pin is
@@ -315,7 +315,7 @@ def run_report(name, runs, ratios, header, clock_tree, verdict):
         '',
         'Clock network (mW)',
         f'{"clock group":<44}{groups["clock"]["total"]:>9.3f}   '
-        f'{run["clock_buffers"]} buffers and inverters, {run["clock_gates"]} clock gates',
+        f'{run["clock_buffers"]} buffers, delay cells and inverters, {run["clock_gates"]} clock gates',
         f'{"flop and latch clock pins":<44}{run["clock_pins_mw"]:>9.3f}   '
         f'internal power of {run["registers"]} cells',
         f'{"clock network":<44}{run["clock_network_mw"]:>9.3f}',
@@ -402,7 +402,7 @@ def main():
         # The group figures are read as documented only if each group holds
         # exactly the cells counted here
         if not close_to(values['clock_cells_total'], values['clock_total']):
-            failures.append(f'{name}: clock group holds more than the clock buffers, inverters and gates')
+            failures.append(f'{name}: clock group holds more than the clock buffers, delay cells, inverters and gates')
         if not close_to(values['register_total'], values['sequential_total']):
             failures.append(f'{name}: sequential group holds more than the flops and latches')
         if values['registers'] < values['flops']:

@@ -15,67 +15,89 @@ cycles. The block holds seven SRAM macros and, at FFT_POINTS = 32, about
 The routed design above shows Metal3 to TopMetal1: the corner-turn banks
 on the north edge, the accumulator stack with its channel and the spectrum
 store on the south-east, the logic in the west strip and middle band, and
-the TopMetal1 straps of the grid (run R9).
+the TopMetal1 straps of the grid (run R10).
 
 ## Status
 
-The design is not signed off: sign-off reads SIGNOFF OPEN, with 27 checks
-passed and mutants open. The last whole run is R9, `make signoff` from a
-clean checkout on commit `053147b`: every stage from synthesis to GDS
-was built in an empty build folder (R8, on commit `d185711`), and R9 reran
-the stages from the eco on, with the last eco pass added, then the whole
-`signoff run` and the project's own scripts. The RTL is frozen (see below).
-Records: `runs/route_r8.rst` and `runs/runs.rst`.
+The design is signed off: `signoff run signoff/kokomo_spp.toml --release`
+on commit `6984285` reads SIGNOFF PASS, 31 checks passed, with frozen,
+levels and faults not applicable (run R10). R10 built every stage from
+synthesis to GDS in an empty build folder on a new machine (commit
+`88e34a4`, whose flow equals `6774083`'s); its LEF and Liberty views are
+committed in `f040209`, and its figures were recorded with `signoff run
+--only ... --record` in `6984285` before the release run. A second build
+of the same commit in a fresh clone with an empty build folder gave the
+same databases, netlist, SPEF, LEF and Liberty byte for byte (the GDS
+differs only in its date fields); the whole sign-off run and the power
+runs were not repeated there.
+The RTL is frozen (see below). Records: `runs/route_r10.rst` and
+`runs/runs.rst`.
 
-Closed in R9 at sign-off: design, size, bench, placement, structure,
-antenna, coverage, grid, equiv, crossings, macros, parasitics, electrical,
-slack (setup and hold in both modes at every corner), corners, clocks,
-constrained, exceptions, sdc, power, routing, gatesim, ir, lvs, rtl, drc
-(862 rules, no marker, 2,862 s) and goals. The project's scan shift
-simulation, reset X simulation, power runs and grid current check pass on
-the final netlist.
+Release 1.0 is not tagged. Sign-off's release bars pass, but two of the
+project's own checks on R10 fail, and each is open:
 
-Open, each in `signoff/pending` with its figure:
+- the read-back of the hand-off views (`make views-check`): at the slow
+  corner the Liberty view gives every output port's setup slack up to
+  95 ps better and its hold slack up to 86 ps worse than the block's flat
+  timing, against a tolerance of 50 ps (inputs agree within 2 ps; the fast
+  corner agrees within 24 ps). The cause is not yet found. The clock port's
+  own net takes 0.180 ns at the slow corner from the pin to its first loads
+  (0.063 ns fast); the view is written with an ideal clock port, so that
+  net's slew is a suspect, not a finding;
+- the project's clock report: flop skew 0.833 ns and the latest flop at
+  3.209 ns at the slow corner, over its own bounds of 0.5 and 3.0 ns (the
+  skew, 0.932 ns against 1.0, and the SRAMs, 0.389 ns ahead of the mean
+  against 0.5, now pass). Sign-off's clocks check passes.
 
-- mutants: 25 of 30 caught, against 26;
-- the project's clock report: flop skew 1.46 ns, SRAMs 1.13 ns ahead of
-  the mean and the latest flop at 4.21 ns, over its own bounds of 0.5, 0.5
-  and 3.0 ns (sign-off's clocks check passes).
+The clock tree rework traded timing margin away, which is also open: setup
+fell from +0.382 ns (R9) to +0.205 ns at the slow corner and hold from
++0.037 ns to +0.0004 ns at the fast corner. Both worst paths end on SRAM
+data inputs (`u_acc0` A_DIN for setup, `u_acc2` A_DIN for hold), whose
+clock pins now sit 0.22 ns before and 0.14 ns after the mean arrival.
 
-Weaknesses found and not yet acted on: the worst SRAM input slew has 4 ps
-of room (0.5909 ns against 0.5952, slow), and the last eco pass has acted
-on one design only.
+Closed in R10 at sign-off: lock, rebuilt (the committed LEF and Liberty
+equal the ones just built), design, size, bench, placement, structure,
+coverage, grid, antenna, macros, crossings, equiv, mutants (26 of 30, 19
+of 20 in control logic), parasitics, electrical, slack, corners, clocks,
+exceptions, constrained, sdc, routing, gatesim, power, ir, lvs, drc, rtl,
+goals and record. The release run's DRC ran 590 KLayout rules with no
+marker; under the release bars for a design over 10,000 cells it left out
+the kit's extra rules and density (R9's whole run ran 862 rules, no
+marker). The project's scan shift simulation, reset X simulation, power
+runs and grid current check pass on R10's final netlist.
 
 The targets are compared with measured results in the following table.
-Routed figures come from run R9 (commit `053147b`), the others from the
-runs named; the runs are listed in `runs/runs.rst`.
+Routed figures come from run R10 (release run on commit `6984285`), the
+others from the runs named; the runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput `tile_cycles` | at most 2,048 | 2,048 | R9 sign-off, bench |
-| Result latency after the last beat | at most 2,400 cycles | 2,212 | R9 sign-off, bench |
-| Testbench | BENCH PASS | 16 of 16 items pass | R9 sign-off |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R9 sign-off |
-| Mutants, all modules | 26 of 30 | 25 of 30 (open) | R9 sign-off |
-| Mutants, control logic | 14 of 20 | 19 of 20 | R9 sign-off |
-| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R9 sign-off |
-| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R9 |
-| Utilization | 54% at the floorplan | 53.89% at the floorplan, 58.6% routed | R9 |
-| Setup, 8.70 ns | no negative slack | +0.382 ns slow, +2.386 ns typical, +2.881 ns fast (func); shift +18.769, +19.475, +19.566 ns; TNS 0 | R9 sign-off |
-| Hold | no negative slack | func +0.168 ns slow, +0.100 ns typical, +0.037 ns fast; shift +0.179, +0.100, +0.037 ns; TNS 0 | R9 sign-off |
-| Port registers near the mean arrival | within 0.5 ns | 0.257 ns at the slow corner | R9 sign-off |
-| Clock slew at the typical corner | at most 150 ps | 116.4 ps | R9 sign-off |
-| Global route | no overflow | 0 overflow, 6.65 m | R8 (R9 reuses it) |
-| Detailed route | no violation | 0 violations, 0 antenna nets, 4.94 m | R9 sign-off |
-| DRC | no marker | 0 markers, 862 rules | R9 sign-off |
-| LVS | pass | 11 of 11 items | R9 sign-off |
-| IR drop | at most 3% | 0.110% VDD, 0.102% VSS | R9 sign-off |
-| Idle / sustained standard-cell power | at most 15% | 14.1% (13.05 / 92.82 mW) | R9, `make power-final` |
-| Half / sustained standard-cell power | at most 60% | 56.3% (52.30 / 92.82 mW) | R9, `make power-final` |
-| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R9, `make power-final` |
-| Grid current density | within the LEF's DC limits | Metal1 24.2%, Via1 5.9% of their limits | R9, `make grid-current` |
-| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R9, `make scan-shift-final` |
-| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 1.46 ns, latest flop 4.21 ns (open) | R9, `make clock-report` |
+| Throughput `tile_cycles` | at most 2,048 | 2,048 | R10 sign-off, bench |
+| Result latency after the last beat | at most 2,400 cycles | 2,212 | R10 sign-off, bench |
+| Testbench | BENCH PASS | 16 of 16 items pass | R10 sign-off |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R10 sign-off |
+| Mutants, all modules | 26 of 30 | 26 of 30 | R10 sign-off |
+| Mutants, control logic | 14 of 20 | 19 of 20 | R10 sign-off |
+| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R10 sign-off |
+| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R10 |
+| Utilization | 54% at the floorplan | 53.89% at the floorplan, 58.6% routed | R10 |
+| Setup, 8.70 ns | no negative slack | +0.205 ns slow, +2.420 ns typical, +2.883 ns fast (func); shift +17.933, +19.436, +19.574 ns; TNS 0 | R10 sign-off |
+| Hold | no negative slack | func +0.144 ns slow, +0.063 ns typical, +0.0004 ns fast; shift +0.144, +0.063, +0.0005 ns; TNS 0 | R10 sign-off |
+| Port registers near the mean arrival | within 0.5 ns | 0.280 ns at the slow corner | R10 sign-off |
+| Clock slew at the typical corner | at most 150 ps | 108.4 ps | R10 sign-off |
+| SRAM input slew, slow corner | at most 0.5952 ns | 0.541 ns (54 ps of room) | R10 sign-off |
+| Global route | no overflow | 0 overflow | R10 |
+| Detailed route | no violation | 0 violations, 4.94 m | R10 sign-off |
+| DRC | no marker | 0 markers, 590 rules | R10 sign-off |
+| LVS | pass | 11 of 11 items | R10 sign-off |
+| IR drop | at most 3% | 0.166% VDD, 0.130% VSS | R10 sign-off |
+| Idle / sustained standard-cell power | at most 15% | 13.8% (12.62 / 91.38 mW) | R10, `make views` |
+| Half / sustained standard-cell power | at most 60% | 56.2% (51.38 / 91.38 mW) | R10, `make views` |
+| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R10, `make views` |
+| Grid current density | within the LEF's DC limits | Metal1 33.6%, Via1 8.2% of their limits (VDD) | R10, `make grid-current` |
+| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R10, `make scan-shift-final` |
+| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.833 ns, latest flop 3.209 ns (open) | R10, `make clock-report` |
+| View read-back | within 50 ps of flat timing | 95 ps slow (open), 24 ps fast | R10, `make views-check` |
 
 ## RTL freeze
 
@@ -90,7 +112,8 @@ only its SIGNOFF PASS signs the design off), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog (the reset X simulation), KLayout,
 Python 3 and the IHP SG13G2 kit with
 OpenROAD-flow-scripts' ihp-sg13g2 platform (under `$PDK_ROOT` and
-`$FLOW_HOME`).
+`$FLOW_HOME`, which must be set; `.ci/run` sets them to `/opt/pdk` and
+`/opt/orfs/flow` when they are not).
 
 ## Use
 
@@ -114,6 +137,12 @@ the placed database and the floorplan check.
 | `make reset-x` | four-state simulation of the RTL and the final netlist after reset |
 | `make clock-report` | clock skew, insertion delay, SRAM offsets and utilization of the final design |
 | `make power-final` | power of the final netlist with its SPEF, from the idle, half-load and sustained runs |
+| `make views` | every hand-off view into `build/kokomo_spp/views`: GDS, netlists with and without physical-only cells, SPEF, SDC by mode, LEF abstract, slow and fast Liberty, and the three power reports |
+| `make views-timing` | the same without the power runs |
+| `make views-install` | copies the built LEF and Liberty into `views/`, which sign-off compares with the rebuilt ones |
+| `make views-check` | reads the LEF and Liberty back in a small top, times it at both corners against the block's flat timing (50 ps) and compares the LEF's pins with the RTL top's ports |
+| `make views-fault` | runs the read-back check on damaged copies of the views, each of which must fail |
+| `make pin-table` | pin tables of the final database, as used in the integration notes |
 | `make grid-current` | the grid's current density against the technology LEF's limits |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the model |
@@ -132,4 +161,5 @@ inputs changes. OpenROAD runs with 8 threads.
 | `tb/`, `tests/` | top-level testbench, vectors, unit tests, model tests |
 | `flow/` | Yosys and OpenROAD scripts by stage, SDC by mode, checks, power |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `views/` | LEF abstract and slow and fast Liberty of the routed block, written by `make views` |
 | `runs/` | table of runs and a record of each run that decided something |
