@@ -267,14 +267,16 @@ this record hold for that build as they stand.
 =======
 
 - The read-back check of the views fails at the slow corner (95 ps against
-  50 ps, outputs only). Its cause is not found. The clock port's net takes
-  0.180 ns from the pin to its first loads at the slow corner (0.063 ns
-  fast), and the Liberty view is written with an ideal clock port; whether
-  that net's slew explains the difference was not tested. R9's views
-  passed with a worst of +47.8 ps on ``ring_out_valid``. A change that
-  makes the view's reference register the SDC's own was tried on the slow
-  view and moved the insertion by under 0.1 ps, so it is not the cause; the
-  change was not kept.
+  50 ps, outputs only). Its cause is not found. The Liberty view is written
+  with an ideal clock port, but flat timing with the clock port's driving
+  cell left out gives ``pt_out_valid`` a setup slack of 1.907 ns against
+  1.903 ns with it (slow corner), so the clock port's drive and slew are
+  not the cause. R9's views passed with a worst of +47.8 ps on
+  ``ring_out_valid``. A change that makes the view's reference register
+  the SDC's own was tried on the slow view and moved the rising-edge
+  insertion by under 0.1 ps (the falling edge by up to 45 ps), so it is
+  not the cause of the rising-edge outputs' miss; the change was not
+  kept.
 - The project's clock report misses two of its bounds (flop skew and the
   latest flop), as in section 5.
 - Setup (+0.382 to +0.205 ns) and hold (+0.037 to +0.0004 ns) margins were

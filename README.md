@@ -40,10 +40,12 @@ project's own checks on R10 fail, and each is open:
   corner the Liberty view gives every output port's setup slack up to
   95 ps better and its hold slack up to 86 ps worse than the block's flat
   timing, against a tolerance of 50 ps (inputs agree within 2 ps; the fast
-  corner agrees within 24 ps). The cause is not yet found. The clock port's
-  own net takes 0.180 ns at the slow corner from the pin to its first loads
-  (0.063 ns fast); the view is written with an ideal clock port, so that
-  net's slew is a suspect, not a finding;
+  corner agrees within 24 ps). The cause is not yet found. Two suspects were
+  tested and cleared: flat timing with the clock port's driving cell left
+  out gives `pt_out_valid` a setup slack within 4 ps of the driven one
+  (1.907 against 1.903 ns), and taking the view's reference register from
+  the SDC moved its rising-edge insertion by under 0.1 ps (the falling
+  edge by up to 45 ps; the outputs are launched on the rising edge);
 - the project's clock report: flop skew 0.833 ns and the latest flop at
   3.209 ns at the slow corner, over its own bounds of 0.5 and 3.0 ns (the
   skew, 0.932 ns against 1.0, and the SRAMs, 0.389 ns ahead of the mean
