@@ -402,7 +402,9 @@ every output port a setup slack up to 95 ps better, and a hold slack up to
 86 ps worse, than the block's flat timing; inputs agree within 2 ps, and
 every port agrees within 24 ps at the fast corner. Until this is mended,
 the chip should take the block's outputs as 95 ps later than the slow view
-says for setup. The cause is not yet known.
+says for setup. The likely cause is that the view's arcs are written with
+an ideal clock port, so they leave out the slew that a driven clock pin
+puts on the block's first clock buffer.
 
 10. Pin list
 ============

@@ -267,11 +267,17 @@ this record hold for that build as they stand.
 =======
 
 - The read-back check of the views fails at the slow corner (95 ps against
-  50 ps, outputs only). Its cause is not found. The Liberty view is written
-  with an ideal clock port, but flat timing with the clock port's driving
-  cell left out gives ``pt_out_valid`` a setup slack of 1.907 ns against
-  1.903 ns with it (slow corner), so the clock port's drive and slew are
-  not the cause. R9's views passed with a worst of +47.8 ps on
+  50 ps, outputs only). On ``pt_out_valid`` (setup, slow corner) the
+  read-back's 95 ps split into 85 ps of launch and 9 ps of capture. The
+  read-back top's sg13g2_buf_4 drives the view's clock pin (0.1639 pF) in
+  0.229 ns, where flat timing drives the block's clock net (0.184 pF) in
+  0.261 ns (32 ps), and the view's arc from the clock pin (4.672 ns) is
+  53 ps shorter than the flat path from the pin (4.725 ns). The arcs are
+  written with an ideal clock port, while the flat root buffer sees the
+  0.30 ns slew of the driven port: that is the likely cause, not yet
+  mended. Flat timing with the clock port's driving cell left out gives a
+  slack within 4 ps of the driven one (1.907 against 1.903 ns), but that
+  moves launch and capture alike and so says nothing of the view. R9's views passed with a worst of +47.8 ps on
   ``ring_out_valid``. A change that makes the view's reference register
   the SDC's own was tried on the slow view and moved the rising-edge
   insertion by under 0.1 ps (the falling edge by up to 45 ps), so it is

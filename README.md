@@ -40,12 +40,14 @@ project's own checks on R10 fail, and each is open:
   corner the Liberty view gives every output port's setup slack up to
   95 ps better and its hold slack up to 86 ps worse than the block's flat
   timing, against a tolerance of 50 ps (inputs agree within 2 ps; the fast
-  corner agrees within 24 ps). The cause is not yet found. Two suspects were
-  tested and cleared: flat timing with the clock port's driving cell left
-  out gives `pt_out_valid` a setup slack within 4 ps of the driven one
-  (1.907 against 1.903 ns), and taking the view's reference register from
-  the SDC moved its rising-edge insertion by under 0.1 ps (the falling
-  edge by up to 45 ps; the outputs are launched on the rising edge);
+  corner agrees within 24 ps). On `pt_out_valid` the 95 ps split into 85 ps
+  of launch and 9 ps of capture: the top's `sg13g2_buf_4` drives the
+  view's clock pin (0.164 pF) in 0.229 ns, where flat timing drives the
+  block's clock net (0.184 pF) in 0.261 ns, and the view's arc from the
+  clock pin is 53 ps shorter than the flat path from the pin. The arcs are
+  written with an ideal clock port, while the flat root buffer sees the
+  0.30 ns slew of the driven port; that is the likely cause, not yet
+  mended;
 - the project's clock report: flop skew 0.833 ns and the latest flop at
   3.209 ns at the slow corner, over its own bounds of 0.5 and 3.0 ns (the
   skew, 0.932 ns against 1.0, and the SRAMs, 0.389 ns ahead of the mean
