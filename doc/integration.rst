@@ -397,14 +397,13 @@ top, timed by OpenSTA at both corners with the port budgets of section 4,
 and holds each port's slack to the block's flat timing within 50 ps and the
 LEF's pins to the RTL top's ports and edges.
 
-On R10 the check fails at the slow corner. The slow Liberty view gives
-every output port a setup slack up to 95 ps better, and a hold slack up to
-86 ps worse, than the block's flat timing; inputs agree within 2 ps, and
-every port agrees within 24 ps at the fast corner. Until this is mended,
-the chip should take the block's outputs as 95 ps later than the slow view
-says for setup. The likely cause is that the view's arcs are written with
-an ideal clock port, so they leave out the slew that a driven clock pin
-puts on the block's first clock buffer.
+The clock-to-output arcs are written with the clock port driven by the
+SDC's driving cell, and that cell's nominal delay is taken off them, so the
+arcs hold the slew that a driven clock pin puts on the block's first clock
+buffer. On R10's final database the check passes at both corners. The worst
+differences are +22.9 ps setup (``rst_n``) and -14.9 ps hold at the slow
+corner, and -17.4 ps setup and +15.8 ps hold (``scan_en``) at the fast one,
+and every output port agrees within 2 ps.
 
 10. Pin list
 ============

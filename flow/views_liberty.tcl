@@ -47,6 +47,61 @@ foreach command {set_driving_cell set_load set_timing_derate} {
 }
 set_propagated_clock [all_clocks]
 
+# The clock ports keep their driving cell while the model is written. An
+# ideal clock port gives the root buffer a sharp edge where the block, driven
+# as the SDC drives it, sees a 0.3 ns slew at the slow corner, and the
+# clock-to-output arcs then came out 85 ps early against flat timing. The
+# driver's own nominal delay, which the chip replaces with its own, is taken
+# off those arcs below.
+set clock_drive_calls 0
+foreach call $port_calls {
+    lassign $call command arguments
+    if {$command ne "set_driving_cell"} continue
+    set ports {}
+    foreach port [lindex $arguments end] {
+        if {[get_full_name $port] in $view_clocks} {
+            lappend ports $port
+        }
+    }
+    if {[llength $ports] > 0} {
+        set_driving_cell {*}[lrange $arguments 0 end-1] $ports
+        incr clock_drive_calls
+    }
+}
+if {$clock_drive_calls == 0} {
+    error "the SDC gives no driving cell for the clock ports $view_clocks"
+}
+
+# Earliest arrival at the loads of each clock port, by side and edge. The
+# port's own arrival stays at zero, so the driver's delay is read there.
+proc clock_pin_arrivals {} {
+    global view_clocks
+    set arrivals {}
+    foreach clock $view_clocks {
+        set port_pin  [sta::get_port_pin [get_ports $clock]]
+        set connected [$port_pin connected_pin_iterator]
+        while {[$connected has_next]} {
+            set pin [$connected next]
+            if {$pin eq $port_pin} continue
+            foreach side {min max} {
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+                    if {![dict exists $arrivals $clock ${side}_$edge]
+                            || $arrival < [dict get $arrivals $clock ${side}_$edge]} {
+                        dict set arrivals $clock ${side}_$edge $arrival
+                    }
+                }
+            }
+        }
+        $connected finish
+        if {![dict exists $arrivals $clock max_rise]} {
+            error "no load on clock port $clock"
+        }
+    }
+    return $arrivals
+}
+
 # ----------------------------------------------------------------------------
 # Model and its nominal required times
 # ----------------------------------------------------------------------------
@@ -107,6 +162,13 @@ set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 set nominal_required [input_required_times]
 
+# Nominal delay of the clock ports' drivers, inside every clock-to-output arc
+set nominal_clock_pin [clock_pin_arrivals]
+foreach clock $view_clocks {
+    puts [format "%-9s driver %.4f ns nominal, taken off its clock-to-output arcs" \
+        $clock [dict get $nominal_clock_pin $clock max_rise]]
+}
+
 # ----------------------------------------------------------------------------
 # Sign-off conditions
 # ----------------------------------------------------------------------------
@@ -132,29 +194,9 @@ foreach call $port_calls {
 }
 
 # The driver's delay at each clock port, which the chip replaces with its
-# own, is taken off the insertion and constraint values below. The port's
-# own arrival stays at zero, so the delay is read at the first loads.
-set clock_pin_arrival {}
+# own, is taken off the insertion and constraint values below.
+set clock_pin_arrival [clock_pin_arrivals]
 foreach clock $view_clocks {
-    set port_pin  [sta::get_port_pin [get_ports $clock]]
-    set connected [$port_pin connected_pin_iterator]
-    while {[$connected has_next]} {
-        set pin [$connected next]
-        if {$pin eq $port_pin} continue
-        foreach side {min max} {
-            foreach edge {rise fall} {
-                set arrival [get_property $pin arrival_${side}_$edge]
-                if {![dict exists $clock_pin_arrival $clock ${side}_$edge]
-                        || $arrival < [dict get $clock_pin_arrival $clock ${side}_$edge]} {
-                    dict set clock_pin_arrival $clock ${side}_$edge $arrival
-                }
-            }
-        }
-    }
-    $connected finish
-    if {![dict exists $clock_pin_arrival $clock]} {
-        error "no load on clock port $clock"
-    }
     puts [format "%-9s driver %.4f ns late" $clock [dict get $clock_pin_arrival $clock max_rise]]
 }
 
@@ -253,9 +295,47 @@ proc constraint_value {pin check edge clock_edge related value} {
     return [expr {$value + ($signoff - $clock_pin) - $nominal}]
 }
 
+# Clock-to-output arc without the clock port driver's nominal delay
+proc output_arc {group pin} {
+    global nominal_clock_pin shifted
+    set text [join $group "\n"]
+    if {![regexp {related_pin : "([^"]+)";} $text -> related]} {
+        error "no related pin in a clock-to-output group of $pin"
+    }
+    if {![dict exists $nominal_clock_pin $related]} {
+        error "clock-to-output group of $pin is related to $related, which is not a view clock"
+    }
+    regexp {timing_type : (rising|falling)_edge;} $text -> clock_edge
+    set driver [dict get $nominal_clock_pin $related max_[expr {$clock_edge eq "rising" ? "rise" : "fall"}]]
+    set result {}
+    set in_delay 0
+    foreach line $group {
+        if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+            set in_delay [expr {$table in {cell_rise cell_fall}}]
+        }
+        if {$in_delay && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+            set values [lmap value [split $values ,] {
+                set delay [expr {$value - $driver}]
+                if {$delay <= 0} {
+                    error "clock-to-output arc of $pin is shorter than the clock driver ($value ns)"
+                }
+                format %.5f $delay
+            }]
+            set line $head[join $values ,]$tail
+            incr shifted
+            set in_delay 0
+        }
+        lappend result $line
+    }
+    return $result
+}
+
 proc input_constraints {group pin} {
     global changed
     set text [join $group "\n"]
+    if {[regexp {timing_type : (rising|falling)_edge;} $text]} {
+        return [output_arc $group $pin]
+    }
     if {![regexp {timing_type : (setup|hold)_(rising|falling);} $text -> check clock_edge]} {
         return $group
     }
@@ -313,6 +393,7 @@ set depth 0
 set inserted {}
 set area_set 0
 set changed 0
+set shifted 0
 foreach line $raw_lines {
     set change [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
 
@@ -359,6 +440,9 @@ foreach line $raw_lines {
 if {$changed == 0} {
     error "no setup or hold value in $raw_file"
 }
+if {$shifted == 0} {
+    error "no clock-to-output arc in $raw_file"
+}
 if {!$area_set} {
     error "no area attribute in $raw_file"
 }
@@ -389,15 +473,18 @@ set header [list \
     "   write_timing_model leaves out. Inputs under set_max_delay" \
     "   -ignore_clock_latency ([join [dict keys $bounded] {, }]) have a setup value" \
     "   without the capture latency, to be read with that bound. Delay arcs are" \
-    "   nominal and take the chip's derate. Range over every sink:"]
+    "   nominal and take the chip's derate. Clock-to-output arcs are timed with" \
+    "   the clock port driven as the SDC drives it, less that driver's nominal" \
+    "   delay. Range over every sink:"]
 foreach clock $view_clocks {
     if {![dict exists $sink_range $clock]} {
         lappend header [format "     %-9s not given by write_timing_model" $clock]
         continue
     }
-    set values [dict get $sink_range $clock]
-    lappend header [format "     %-9s %.3f to %.3f ns" $clock \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set driver [dict get $nominal_clock_pin $clock max_rise]
+    set values [lmap value [dict get $sink_range $clock] {expr {$value - $driver}}]
+    lappend header [format "     %-9s %.3f to %.3f ns, less the driver's %.3f ns" $clock \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $driver]
 }
 lappend header "*/" ""
 

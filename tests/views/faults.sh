@@ -54,6 +54,32 @@ expect_failure liberty_arc env READBACK_STEP=compare READBACK_FLAT=$views/check/
     READBACK_BLOCK=$work/block_$corner.txt sta -no_init -exit tests/views/readback.tcl
 
 # ----------------------------------------------------------------------------
+# Liberty with one clock-to-output arc 85 ps early, as an ideal clock port
+# made it at the slow corner
+# ----------------------------------------------------------------------------
+
+python3 - "$views/kokomo_spp_$corner.lib" "$work/kokomo_spp_${corner}_out.lib" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = text.index('pin("pt_out_valid")')
+start = text.index('timing_type : rising_edge;', pin)
+end = text.index('pin(', start)
+for table in ('cell_rise', 'cell_fall'):
+    pattern = re.compile(table + r'\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]+)"\)')
+    match = pattern.search(text, start, end)
+    assert match, table
+    values = ','.join('%.5f' % (float(v) - 0.085) for v in match.group(1).split(','))
+    text = text[:match.start(1)] + values + text[match.end(1):]
+open(sys.argv[2], 'w').write(text)
+PY
+
+READBACK_STEP=block VIEWS_CORNER=$corner VIEWS_LIB=$work/kokomo_spp_${corner}_out.lib \
+    VIEWS_SDC=$views/kokomo_spp_func.sdc READBACK_OUT=$work/block_${corner}_out.txt \
+    sta -no_init -exit tests/views/readback.tcl > "$work/block_${corner}_out.log" 2>&1
+expect_failure output_arc env READBACK_STEP=compare READBACK_FLAT=$views/check/flat_$corner.txt \
+    READBACK_BLOCK=$work/block_${corner}_out.txt sta -no_init -exit tests/views/readback.tcl
+
+# ----------------------------------------------------------------------------
 # LEF without one pin
 # ----------------------------------------------------------------------------
 

@@ -33,25 +33,20 @@ runs were not repeated there.
 The RTL is frozen (see below). Records: `runs/route_r10.rst` and
 `runs/runs.rst`.
 
-Release 1.0 is not tagged. Sign-off's release bars pass, but two of the
-project's own checks on R10 fail, and each is open:
+Release 1.0 is not tagged. Sign-off's release bars pass, but one of the
+project's own checks on R10 fails, and it is open:
 
-- the read-back of the hand-off views (`make views-check`): at the slow
-  corner the Liberty view gives every output port's setup slack up to
-  95 ps better and its hold slack up to 86 ps worse than the block's flat
-  timing, against a tolerance of 50 ps (inputs agree within 2 ps; the fast
-  corner agrees within 24 ps). On `pt_out_valid` the 95 ps split into 85 ps
-  of launch and 9 ps of capture: the top's `sg13g2_buf_4` drives the
-  view's clock pin (0.164 pF) in 0.229 ns, where flat timing drives the
-  block's clock net (0.184 pF) in 0.261 ns, and the view's arc from the
-  clock pin is 53 ps shorter than the flat path from the pin. The arcs are
-  written with an ideal clock port, while the flat root buffer sees the
-  0.30 ns slew of the driven port; that is the likely cause, not yet
-  mended;
 - the project's clock report: flop skew 0.833 ns and the latest flop at
   3.209 ns at the slow corner, over its own bounds of 0.5 and 3.0 ns (the
   skew, 0.932 ns against 1.0, and the SRAMs, 0.389 ns ahead of the mean
   against 0.5, now pass). Sign-off's clocks check passes.
+
+The read-back of the hand-off views (`make views-check`) failed on R10's
+first views by up to 95 ps at the slow corner, because their clock-to-output
+arcs were written with an ideal clock port. The views are now written with
+the clock port driven as the SDC drives it, less the driver's own delay, and
+the check passes at both corners within 23 ps (every output within 2 ps;
+record `runs/views_r10.rst`).
 
 The clock tree rework traded timing margin away, which is also open: setup
 fell from +0.382 ns (R9) to +0.205 ns at the slow corner and hold from
@@ -101,7 +96,7 @@ others from the runs named; the runs are listed in `runs/runs.rst`.
 | Grid current density | within the LEF's DC limits | Metal1 33.6%, Via1 8.2% of their limits (VDD) | R10, `make grid-current` |
 | Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R10, `make scan-shift-final` |
 | Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.833 ns, latest flop 3.209 ns (open) | R10, `make clock-report` |
-| View read-back | within 50 ps of flat timing | 95 ps slow (open), 24 ps fast | R10, `make views-check` |
+| View read-back | within 50 ps of flat timing | 22.9 ps slow, 17.4 ps fast | R10, `make views-check` on `VIEWSCOMMIT` |
 
 ## RTL freeze
 
