@@ -96,7 +96,7 @@ others from the runs named; the runs are listed in `runs/runs.rst`.
 | Grid current density | within the LEF's DC limits | Metal1 33.6%, Via1 8.2% of their limits (VDD) | R10, `make grid-current` |
 | Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R10, `make scan-shift-final` |
 | Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.833 ns, latest flop 3.209 ns (open) | R10, `make clock-report` |
-| View read-back | within 50 ps of flat timing | 22.9 ps slow, 17.4 ps fast | R10, `make views-check` on `VIEWSCOMMIT` |
+| View read-back | within 50 ps of flat timing | 22.9 ps slow, 17.4 ps fast | R10, `make views-check` on `7b0ea20` |
 
 ## RTL freeze
 
