@@ -37,7 +37,7 @@ R8     d185711      sign-off     -1.049    -1.049    +0.037  0         0      2,
 R9     053147b      sign-off     +0.382    0         +0.037  0         0      2,548,334       route_r8.rst
 R10a   scratch      groute       -1.152    .         .       .         .      .               route_r10.rst
 R10    f040209      sign-off     +0.205    0         +0.0004 0         0      2,545,299       route_r10.rst
-V1     7b0ea20       views        .         .         .       .         .      .               views_r10.rst
+V1     7b0ea20      views        .         .         .       .         .      .               views_r10.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
