@@ -38,6 +38,8 @@ R9     053147b      sign-off     +0.382    0         +0.037  0         0      2,
 R10a   scratch      groute       -1.152    .         .       .         .      .               route_r10.rst
 R10    f040209      sign-off     +0.205    0         +0.0004 0         0      2,545,299       route_r10.rst
 V1     7b0ea20      views        .         .         .       .         .      .               views_r10.rst
+R11a   scratch      timing       +0.407    0         +0.0357 .         .      .               route_r11.rst
+R11    scratch      timing       +0.103    0         +0.030  0         .      2,546,025       route_r11.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -64,5 +66,9 @@ commit 88e34a4 (flow of 6774083), with its views committed in f040209 and
 the sign-off run made on 6984285; its hold figure is the fast corner's in
 both modes (+0.000431 ns func).
 V1 rebuilt R10's Liberty views with a driven clock port, and its
-read-back check passes.
+read-back check passes. R11a and R11 were trials of flow/eco_clock.tcl on
+a copy of R10's build folder, from the eco_edit database to GDS, judged by
+sign-off's slack and clocks checks (R11a) and by a sign-off run whose DRC
+had not finished at the session's end (R11); their hold figures are the
+fast corner's.
 A dot means that the run gives no such figure.

@@ -19,13 +19,15 @@ the TopMetal1 straps of the grid (run R10).
 
 ## Status
 
-The design is signed off: `signoff run signoff/kokomo_spp.toml --release`
+The design passes sign-off: `signoff run signoff/kokomo_spp.toml --release`
 on commit `6984285` reads SIGNOFF PASS, 31 checks passed, with frozen,
 levels and faults not applicable (run R10). R10 built every stage from
 synthesis to GDS in an empty build folder on a new machine (commit
 `88e34a4`, whose flow equals `6774083`'s); its LEF and Liberty views are
 committed in `f040209`, and its figures were recorded with `signoff run
---only ... --record` in `6984285` before the release run. A second build
+--only ... --record` in `6984285` before the release run. The release run
+was repeated on commit `d6b5207`, with the views rewritten as below, and
+again read SIGNOFF PASS, 31 checks passed. A second build
 of the same commit in a fresh clone with an empty build folder gave the
 same databases, netlist, SPEF, LEF and Liberty byte for byte (the GDS
 differs only in its date fields); the whole sign-off run and the power
@@ -40,6 +42,15 @@ project's own checks on R10 fails, and it is open:
   3.209 ns at the slow corner, over its own bounds of 0.5 and 3.0 ns (the
   skew, 0.932 ns against 1.0, and the SRAMs, 0.389 ns ahead of the mean
   against 0.5, now pass). Sign-off's clocks check passes.
+
+Trial R11 balanced R10's clock again on extracted wires with a new stage,
+`flow/eco_clock.tcl`, run between the routed eco stages on a copy of R10's
+build folder. It took the flop skew to 0.503 ns and the latest flop to
+2.982 ns (which passes), and hold at the fast corner to +0.030 ns, but
+setup at the slow corner fell to +0.103 ns and its sign-off run had not
+finished DRC when the session ended. The stage is therefore committed but
+not yet in make's chain, and R10 stays the signed-off build (record
+`runs/route_r11.rst`).
 
 The read-back of the hand-off views (`make views-check`) failed on R10's
 first views by up to 95 ps at the slow corner, because their clock-to-output
@@ -95,7 +106,7 @@ others from the runs named; the runs are listed in `runs/runs.rst`.
 | Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R10, `make views` |
 | Grid current density | within the LEF's DC limits | Metal1 33.6%, Via1 8.2% of their limits (VDD) | R10, `make grid-current` |
 | Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R10, `make scan-shift-final` |
-| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.833 ns, latest flop 3.209 ns (open) | R10, `make clock-report` |
+| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.833 ns, latest flop 3.209 ns (open; trial R11: 0.503 and 2.982 ns) | R10, `make clock-report` |
 | View read-back | within 50 ps of flat timing | 22.9 ps slow, 17.4 ps fast | R10, `make views-check` on `7b0ea20` |
 
 ## RTL freeze
