@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] config_route.tcl]
 set eco_name       eco
-set eco_input_odb  $build_dir/9_eco_edit.odb
-set eco_input_spef $build_dir/9_eco_edit.spef
+set eco_input_odb  $build_dir/9_eco_clock2.odb
+set eco_input_spef $build_dir/9_eco_clock2.spef
 set eco_output_odb $build_dir/9_eco.odb
 source [file join $flow_dir eco_begin.tcl]
 

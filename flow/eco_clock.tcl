@@ -3,10 +3,28 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] config_route.tcl]
-set eco_name       eco_clock
-set eco_input_odb  $build_dir/9_eco_edit.odb
-set eco_input_spef $build_dir/9_eco_edit.spef
-set eco_output_odb $build_dir/9_eco_clock.odb
+
+# The balance runs twice, each pass on the extracted wires of the stage
+# before it. The first pass estimates the gain of a cell that comes out by
+# that cell's own delay, but the net above it then drives the merged wire:
+# in R11 the accumulator's product2 branch, expected at 2.87 ns after its
+# first buffer came out, was extracted at 2.955 ns, and the one pass left it
+# there. The second pass reads those extracted arrivals and corrects them.
+set eco_clock_pass [expr {[info exists ::env(ECO_CLOCK_PASS)] ? $::env(ECO_CLOCK_PASS) : 1}]
+if {$eco_clock_pass == 1} {
+    set eco_name       eco_clock
+    set eco_input_odb  $build_dir/9_eco_edit.odb
+    set eco_input_spef $build_dir/9_eco_edit.spef
+    set eco_output_odb $build_dir/9_eco_clock.odb
+} elseif {$eco_clock_pass == 2} {
+    set eco_name       eco_clock2
+    set eco_input_odb  $build_dir/9_eco_clock.odb
+    set eco_input_spef $build_dir/9_eco_clock.spef
+    set eco_output_odb $build_dir/9_eco_clock2.odb
+} else {
+    error "ECO_CLOCK_PASS must be 1 or 2, not $eco_clock_pass"
+}
+puts "clock balance pass $eco_clock_pass on [file tail $eco_input_odb]"
 source [file join $flow_dir eco_begin.tcl]
 source [file join $flow_dir clock_balance.tcl]
 

@@ -63,8 +63,9 @@ $(STAMPS)/extract: $(BUILD_DIR)/9_route.odb FORCE
 $(BUILD_DIR)/9_route.spef: $(STAMPS)/extract
 	$(call run,9_extract,EXTRACT_ODB=$(BUILD_DIR)/9_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-# The eco runs in two stages with an extraction between them: eco_edit adds
-# port and clock leaf buffers, and eco repairs on the extracted result.
+# The eco runs in stages with an extraction after each: eco_edit adds clock
+# leaf and SRAM output buffers, eco_clock and eco_clock2 balance the clock
+# branches, and eco repairs on the extracted result.
 ECO_COMMON := flow/eco_begin.tcl flow/eco_end.tcl $(SDC) $(ROUTE_CONFIG)
 
 $(STAMPS)/eco_edit: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef FORCE
@@ -79,8 +80,35 @@ $(STAMPS)/eco_edit_extract: $(BUILD_DIR)/9_eco_edit.odb FORCE
 $(BUILD_DIR)/9_eco_edit.spef: $(STAMPS)/eco_edit_extract
 	$(call run,9_eco_edit_extract,EXTRACT_ODB=$(BUILD_DIR)/9_eco_edit.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
-$(STAMPS)/eco: $(BUILD_DIR)/9_eco_edit.odb $(BUILD_DIR)/9_eco_edit.spef FORCE
-	$(call stamp,$(BUILD_DIR)/9_eco_edit.odb $(BUILD_DIR)/9_eco_edit.spef flow/eco.tcl $(ECO_COMMON))
+# eco_clock balances the clock branches on the extracted wires of eco_edit
+$(STAMPS)/eco_clock: $(BUILD_DIR)/9_eco_edit.odb $(BUILD_DIR)/9_eco_edit.spef FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_edit.odb $(BUILD_DIR)/9_eco_edit.spef flow/eco_clock.tcl flow/clock_balance.tcl $(ECO_COMMON))
+
+$(BUILD_DIR)/9_eco_clock.odb: $(STAMPS)/eco_clock
+	$(call run,9_eco_clock,$(OPENROAD) flow/eco_clock.tcl)
+
+$(STAMPS)/eco_clock_extract: $(BUILD_DIR)/9_eco_clock.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_clock.odb flow/extract.tcl $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/9_eco_clock.spef: $(STAMPS)/eco_clock_extract
+	$(call run,9_eco_clock_extract,EXTRACT_ODB=$(BUILD_DIR)/9_eco_clock.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+# eco_clock2, the same script's second pass, corrects the first on its own
+# extracted wires
+$(STAMPS)/eco_clock2: $(BUILD_DIR)/9_eco_clock.odb $(BUILD_DIR)/9_eco_clock.spef FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_clock.odb $(BUILD_DIR)/9_eco_clock.spef flow/eco_clock.tcl flow/clock_balance.tcl $(ECO_COMMON))
+
+$(BUILD_DIR)/9_eco_clock2.odb: $(STAMPS)/eco_clock2
+	$(call run,9_eco_clock2,ECO_CLOCK_PASS=2 $(OPENROAD) flow/eco_clock.tcl)
+
+$(STAMPS)/eco_clock2_extract: $(BUILD_DIR)/9_eco_clock2.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_clock2.odb flow/extract.tcl $(ROUTE_CONFIG))
+
+$(BUILD_DIR)/9_eco_clock2.spef: $(STAMPS)/eco_clock2_extract
+	$(call run,9_eco_clock2_extract,EXTRACT_ODB=$(BUILD_DIR)/9_eco_clock2.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+$(STAMPS)/eco: $(BUILD_DIR)/9_eco_clock2.odb $(BUILD_DIR)/9_eco_clock2.spef FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco_clock2.odb $(BUILD_DIR)/9_eco_clock2.spef flow/eco.tcl $(ECO_COMMON))
 
 $(BUILD_DIR)/9_eco.odb: $(STAMPS)/eco
 	$(call run,9_eco,$(OPENROAD) flow/eco.tcl)
