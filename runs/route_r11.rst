@@ -186,3 +186,6 @@ timely leaf of the same gate, a hold of the setup margin on the SRAM data
 inputs, and a finished sign-off run. The second working tree ran the
 stage on a copy of R10's build folder, so R11's stages were not rebuilt
 from an empty build folder.
+
+R12 (record ``route_r12.rst``) put the stage into make's chain, run twice
+on extracted wires, and closed the clock report.

@@ -40,6 +40,7 @@ R10    f040209      sign-off     +0.205    0         +0.0004 0         0      2,
 V1     7b0ea20      views        .         .         .       .         .      .               views_r10.rst
 R11a   scratch      timing       +0.407    0         +0.0357 .         .      .               route_r11.rst
 R11    scratch      timing       +0.103    0         +0.030  0         .      2,546,025       route_r11.rst
+R12    12a78ea      sign-off     +0.142    0         +0.0206 0         0      2,546,487       route_r12.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -71,4 +72,8 @@ a copy of R10's build folder, from the eco_edit database to GDS, judged by
 sign-off's slack and clocks checks (R11a) and by a sign-off run whose DRC
 had not finished at the session's end (R11); their hold figures are the
 fast corner's.
+R12 ran flow/eco_clock.tcl in two passes in make's chain (commit 2c83430) on
+a build folder whose stages up to eco_edit were R10's; its views are
+committed in 12a78ea, its figures recorded in 309f4ff and its release run
+made on 9dec3e3. Its hold figure is the fast corner's (+0.020596 ns func).
 A dot means that the run gives no such figure.

@@ -15,99 +15,116 @@ cycles. The block holds seven SRAM macros and, at FFT_POINTS = 32, about
 The routed design above shows Metal3 to TopMetal1: the corner-turn banks
 on the north edge, the accumulator stack with its channel and the spectrum
 store on the south-east, the logic in the west strip and middle band, and
-the TopMetal1 straps of the grid (run R10).
+the TopMetal1 straps of the grid (run R12).
 
 ## Status
 
-The design passes sign-off: `signoff run signoff/kokomo_spp.toml --release`
-on commit `6984285` reads SIGNOFF PASS, 31 checks passed, with frozen,
-levels and faults not applicable (run R10). R10 built every stage from
-synthesis to GDS in an empty build folder on a new machine (commit
-`88e34a4`, whose flow equals `6774083`'s); its LEF and Liberty views are
-committed in `f040209`, and its figures were recorded with `signoff run
---only ... --record` in `6984285` before the release run. The release run
-was repeated on commit `d6b5207`, with the views rewritten as below, and
-again read SIGNOFF PASS, 31 checks passed. A second build
-of the same commit in a fresh clone with an empty build folder gave the
-same databases, netlist, SPEF, LEF and Liberty byte for byte (the GDS
-differs only in its date fields); the whole sign-off run and the power
-runs were not repeated there.
-The RTL is frozen (see below). Records: `runs/route_r10.rst` and
-`runs/runs.rst`.
+The design passes sign-off and the project's own checks. `signoff run
+signoff/kokomo_spp.toml --release` on commit `9dec3e3` reads SIGNOFF PASS,
+31 checks passed, with frozen, levels and faults not applicable (run
+R12), and every project script passes on R12's final database: scan shift,
+reset X, the clock report, the three power runs with their ratios, the grid
+current check and the read-back of the views. Nothing is listed in
+`signoff/pending`. Release 1.0 is that commit, tagged `v1.0` (see
+below).
 
-Release 1.0 is not tagged. Sign-off's release bars pass, but one of the
-project's own checks on R10 fails, and it is open:
+R12 is R10's layout with the clock balanced again after routing. The
+stage `flow/eco_clock.tcl` runs twice between the routed eco stages, each
+pass on the extracted wires of the stage before it (commit `2c83430`), and
+took the clock report's flop skew from 0.833 ns (R10) to 0.404 ns and the
+latest flop from 3.209 to 2.916 ns at the slow corner (records
+`runs/route_r11.rst` for the stage and `runs/route_r12.rst` for the run).
+R12's views are committed in `12a78ea` and its figures were recorded with
+`signoff run --only ... --record` in `309f4ff`.
 
-- the project's clock report: flop skew 0.833 ns and the latest flop at
-  3.209 ns at the slow corner, over its own bounds of 0.5 and 3.0 ns (the
-  skew, 0.932 ns against 1.0, and the SRAMs, 0.389 ns ahead of the mean
-  against 0.5, now pass). Sign-off's clocks check passes.
+How R12 was built: `make gds` on commit `2c83430` in a build folder whose
+stages up to the first routed eco stage (eco_edit) are R10's. R10 built
+every stage from synthesis in an empty build folder on a new machine
+(commit `88e34a4`), and no input of those stages has changed since; a
+second build of that commit in a fresh clone gave the same databases byte
+for byte. The two clock passes and every later stage ran in R12; pass 1
+wrote a database equal byte for byte to the one of trial R11. R12 itself
+has not been rebuilt in a fresh clone with an empty build folder, and the
+whole `make signoff` (sign-off without the release bars, whose DRC runs
+the kit's extra rules and density) was not run on it. The RTL is frozen
+(see below).
 
-Trial R11 balanced R10's clock again on extracted wires with a new stage,
-`flow/eco_clock.tcl`, run between the routed eco stages on a copy of R10's
-build folder. It took the flop skew to 0.503 ns and the latest flop to
-2.982 ns (which passes), and hold at the fast corner to +0.030 ns, but
-setup at the slow corner fell to +0.103 ns and its sign-off run had not
-finished DRC when the session ended. The stage is therefore committed but
-not yet in make's chain, and R10 stays the signed-off build (record
-`runs/route_r11.rst`).
+What stays open, as weaknesses rather than failed checks:
 
-The read-back of the hand-off views (`make views-check`) failed on R10's
-first views by up to 95 ps at the slow corner, because their clock-to-output
-arcs were written with an ideal clock port. The views are now written with
-the clock port driven as the SDC drives it, less the driver's own delay, and
-the check passes at both corners within 23 ps (every output within 2 ps;
-record `runs/views_r10.rst`).
+- Timing margin. Setup at the slow corner is +0.142 ns (R9 +0.382, R10
+  +0.205) and hold at the fast corner +0.0206 ns (R9 +0.037, R10
+  +0.0004). Both worst paths end on SRAM data inputs (setup on `u_acc0`
+  A_DIN[31] from `u_accumulator.write_select[1]`, hold on `u_acc2`
+  A_DIN[14]); the SRAM clock pins sit 0.39 ns before to 0.13 ns after the
+  mean arrival. The margins of R9 have not been won back.
+- The routed eco still does the bulk of hold repair after detailed routing:
+  415 hold buffers and 2,850 rerouted nets in R12.
 
-The clock tree rework traded timing margin away, which is also open: setup
-fell from +0.382 ns (R9) to +0.205 ns at the slow corner and hold from
-+0.037 ns to +0.0004 ns at the fast corner. Both worst paths end on SRAM
-data inputs (`u_acc0` A_DIN for setup, `u_acc2` A_DIN for hold), whose
-clock pins now sit 0.22 ns before and 0.14 ns after the mean arrival.
-
-Closed in R10 at sign-off: lock, rebuilt (the committed LEF and Liberty
-equal the ones just built), design, size, bench, placement, structure,
-coverage, grid, antenna, macros, crossings, equiv, mutants (26 of 30, 19
-of 20 in control logic), parasitics, electrical, slack, corners, clocks,
-exceptions, constrained, sdc, routing, gatesim, power, ir, lvs, drc, rtl,
-goals and record. The release run's DRC ran 590 KLayout rules with no
-marker; under the release bars for a design over 10,000 cells it left out
-the kit's extra rules and density (R9's whole run ran 862 rules, no
-marker). The project's scan shift simulation, reset X simulation, power
-runs and grid current check pass on R10's final netlist.
+Closed in R12 at sign-off (release run): lock, rebuilt (the committed LEF
+and Liberty equal the ones just built), design, size, bench, placement,
+structure, antenna, grid, coverage, crossings, equiv, macros, parasitics,
+electrical, slack, corners, exceptions, constrained, clocks, sdc, power,
+routing, ir, gatesim, drc, mutants (26 of 30, 19 of 20 in control logic),
+lvs, rtl, goals and record. The release run's DRC ran 590 KLayout rules with
+no marker; under the release bars for a design over 10,000 cells it leaves
+out the kit's extra rules and density (R9's whole run ran 862 rules, no
+marker).
 
 The targets are compared with measured results in the following table.
-Routed figures come from run R10 (release run on commit `6984285`), the
+Routed figures come from run R12 (release run on commit `9dec3e3`), the
 others from the runs named; the runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput `tile_cycles` | at most 2,048 | 2,048 | R10 sign-off, bench |
-| Result latency after the last beat | at most 2,400 cycles | 2,212 | R10 sign-off, bench |
-| Testbench | BENCH PASS | 16 of 16 items pass | R10 sign-off |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R10 sign-off |
-| Mutants, all modules | 26 of 30 | 26 of 30 | R10 sign-off |
-| Mutants, control logic | 14 of 20 | 19 of 20 | R10 sign-off |
-| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R10 sign-off |
-| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R10 |
-| Utilization | 54% at the floorplan | 53.89% at the floorplan, 58.6% routed | R10 |
-| Setup, 8.70 ns | no negative slack | +0.205 ns slow, +2.420 ns typical, +2.883 ns fast (func); shift +17.933, +19.436, +19.574 ns; TNS 0 | R10 sign-off |
-| Hold | no negative slack | func +0.144 ns slow, +0.063 ns typical, +0.0004 ns fast; shift +0.144, +0.063, +0.0005 ns; TNS 0 | R10 sign-off |
-| Port registers near the mean arrival | within 0.5 ns | 0.280 ns at the slow corner | R10 sign-off |
-| Clock slew at the typical corner | at most 150 ps | 108.4 ps | R10 sign-off |
-| SRAM input slew, slow corner | at most 0.5952 ns | 0.541 ns (54 ps of room) | R10 sign-off |
-| Global route | no overflow | 0 overflow | R10 |
-| Detailed route | no violation | 0 violations, 4.94 m | R10 sign-off |
-| DRC | no marker | 0 markers, 590 rules | R10 sign-off |
-| LVS | pass | 11 of 11 items | R10 sign-off |
-| IR drop | at most 3% | 0.166% VDD, 0.130% VSS | R10 sign-off |
-| Idle / sustained standard-cell power | at most 15% | 13.8% (12.62 / 91.38 mW) | R10, `make views` |
-| Half / sustained standard-cell power | at most 60% | 56.2% (51.38 / 91.38 mW) | R10, `make views` |
-| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R10, `make views` |
-| Grid current density | within the LEF's DC limits | Metal1 33.6%, Via1 8.2% of their limits (VDD) | R10, `make grid-current` |
-| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R10, `make scan-shift-final` |
-| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.833 ns, latest flop 3.209 ns (open; trial R11: 0.503 and 2.982 ns) | R10, `make clock-report` |
-| View read-back | within 50 ps of flat timing | 22.9 ps slow, 17.4 ps fast | R10, `make views-check` on `7b0ea20` |
+| Throughput `tile_cycles` | at most 2,048 | 2,048 | R12 sign-off, bench |
+| Result latency after the last beat | at most 2,400 cycles | 2,212 | R12 sign-off, bench |
+| Testbench | BENCH PASS | 16 of 16 items pass | R12 sign-off |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R12 sign-off |
+| Mutants, all modules | 26 of 30 | 26 of 30 | R12 sign-off |
+| Mutants, control logic | 14 of 20 | 19 of 20 | R12 sign-off |
+| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R12 sign-off |
+| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R12 |
+| Utilization | 54% at the floorplan | 53.89% at the floorplan (R10), 58.6% routed | R12 sign-off |
+| Setup, 8.70 ns | no negative slack | +0.142 ns slow, +2.424 ns typical, +2.885 ns fast (func); shift +17.933, +19.436, +19.574 ns; TNS 0 | R12 sign-off |
+| Hold | no negative slack | func +0.147 ns slow, +0.072 ns typical, +0.0206 ns fast; shift +0.146, +0.072, +0.0206 ns; TNS 0 | R12 sign-off |
+| Port registers near the mean arrival | within 0.5 ns | 0.167 ns at the slow corner | R12 sign-off |
+| Clock slew at the typical corner | at most 150 ps | 104.0 ps | R12 sign-off |
+| SRAM input slew, slow corner | at most 0.5952 ns | 0.520 ns (75 ps of room) | R12 sign-off |
+| Global route | no overflow | 0 overflow | R10 (R12 keeps R10's global route) |
+| Detailed route | no violation | 0 violations, 4.94 m | R12 sign-off |
+| DRC | no marker | 0 markers, 590 rules | R12 sign-off |
+| LVS | pass | 11 of 11 items | R12 sign-off |
+| IR drop | at most 3% | 0.167% VDD, 0.128% VSS | R12 sign-off |
+| Idle / sustained standard-cell power | at most 15% | 13.7% (12.59 / 91.70 mW) | R12, `make views` |
+| Half / sustained standard-cell power | at most 60% | 56.2% (51.53 / 91.70 mW) | R12, `make views` |
+| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R12, `make views` |
+| Grid current density | within the LEF's DC limits | Metal1 23.3%, Via1 7.3% of their limits (VDD) | R12, `make grid-current` |
+| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R12, `make scan-shift-final` |
+| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.404 ns, latest flop 2.916 ns, skew 0.642 ns, SRAMs -0.393 to +0.131 ns from the mean | R12, `make clock-report` |
+| View read-back | within 50 ps of flat timing | 22.9 ps slow, 16.8 ps fast | R12, `make views-check` |
+
+## Release 1.0
+
+Release 1.0 is commit `9dec3e3`, tagged `v1.0`. `signoff run
+signoff/kokomo_spp.toml --release` on it read SIGNOFF PASS, 31 checks
+passed, with frozen, levels and faults not applicable (run R12, record
+`runs/route_r12.rst`), and every project script passed on R12's final
+database. Its hand-off views are:
+
+- committed, in `views/`: the LEF abstract and the slow and fast Liberty
+  views, written by `make views` from R12's final database (commit
+  `12a78ea`; the LEF equals R10's);
+- built by `make views` into `build/kokomo_spp/views`: the GDS that
+  sign-off reads, the final netlist with and without physical-only cells,
+  the SPEF, the SDC of the `func` and `shift` modes and the power reports
+  of the idle, half-load and sustained runs (excerpts in
+  `runs/power_final.rst`).
+
+The integration notes are `doc/integration.rst`. The release was not
+rebuilt in a fresh clone with an empty build folder: R12's stages up to
+eco_edit are those of R10, whose fresh-clone build of commit `88e34a4` gave
+the same databases byte for byte, and its later stages ran once in the
+project's build folder.
 
 ## RTL freeze
 
@@ -140,7 +157,7 @@ the placed database and the floorplan check.
 | `make stitch` | stitches the four scan chains on the placed design |
 | `make cts`, `make groute` | clock tree with timing repair, global route with repair and antenna diodes |
 | `make route` | detailed route, fill and antenna rounds |
-| `make eco` | extraction, repair on the extracted design and rerouting of the changed nets, then a last pass that turns hold delay cells on setup misses into buffers where hold allows it |
+| `make eco` | leaf and SRAM output buffers (eco_edit), two passes of clock balancing on extracted wires (eco_clock, eco_clock2), then extraction, repair on the extracted design and rerouting of the changed nets, then a last pass that turns hold delay cells on setup misses into buffers where hold allows it |
 | `make final`, `make gds` | final database, netlist and SPEF, then the GDS and its picture |
 | `make signoff` | everything to GDS, the whole `signoff run` (recorded in `runs/signoff.csv`) and the scripts below |
 | `make scan-shift-final` | flushes a pattern through every chain of the final netlist |
