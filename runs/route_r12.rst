@@ -128,6 +128,12 @@ the release run: port registers within 0.167 ns of the mean arrival (R10
 4.94 m, mutants 26 of 30 (19 of 20 in control logic), coverage 98.5% of
 lines and 96.5% of branches.
 
+The whole run without the release bars, ``signoff run
+signoff/kokomo_spp.toml`` on commit ``d136c90`` (flow and views as
+``9dec3e3``; 6 cores), also read SIGNOFF PASS, 31 checks passed, with the
+same timing figures. Its DRC ran 862 KLayout rules, the kit's extra rules
+and density included, with no marker, in 6,381 s.
+
 6. Project scripts
 ==================
 
@@ -166,5 +172,5 @@ layout that passes the release run. What it leaves:
 - the routed eco still inserts 415 hold buffers and reroutes 2,850 nets;
 - R12's stages after eco_edit ran in a build folder that held R10's
   earlier stages; R12 was not rebuilt in a fresh clone with an empty build
-  folder, and the whole ``make signoff`` (sign-off without the release
-  bars, with the kit's extra DRC rules and density) was not run on it.
+  folder (the whole sign-off run was made on it, as above, but not
+  through ``make signoff`` from a clean checkout).

@@ -39,15 +39,17 @@ R12's views are committed in `12a78ea` and its figures were recorded with
 
 How R12 was built: `make gds` on commit `2c83430` in a build folder whose
 stages up to the first routed eco stage (eco_edit) are R10's. R10 built
-every stage from synthesis in an empty build folder on a new machine
-(commit `88e34a4`), and no input of those stages has changed since; a
-second build of that commit in a fresh clone gave the same databases byte
-for byte. The two clock passes and every later stage ran in R12; pass 1
-wrote a database equal byte for byte to the one of trial R11. R12 itself
-has not been rebuilt in a fresh clone with an empty build folder, and the
-whole `make signoff` (sign-off without the release bars, whose DRC runs
-the kit's extra rules and density) was not run on it. The RTL is frozen
-(see below).
+every stage from synthesis in an empty build folder on a new machine (commit
+`88e34a4`), and no input of those stages has changed since; a second build
+of that commit in a fresh clone gave the same databases byte for byte. The
+two clock passes and every later stage ran in R12; pass 1 wrote a database
+equal byte for byte to the one of trial R11. R12 itself has not been rebuilt
+in a fresh clone with an empty build folder. The whole sign-off run without
+the release bars, as `make signoff` runs it, was made on R12 as well
+(`signoff run signoff/kokomo_spp.toml` on commit `d136c90`, whose flow and
+views equal `9dec3e3`'s): SIGNOFF PASS, 31 checks passed, its DRC running
+862 KLayout rules, the kit's extra rules and density included, with no
+marker (106 minutes). The RTL is frozen (see below).
 
 What stays open, as weaknesses rather than failed checks:
 
@@ -59,6 +61,9 @@ What stays open, as weaknesses rather than failed checks:
   mean arrival. The margins of R9 have not been won back.
 - The routed eco still does the bulk of hold repair after detailed routing:
   415 hold buffers and 2,850 rerouted nets in R12.
+- R12 has not been built from a clean checkout with an empty build folder
+  (about four hours to GDS on this machine), which the closure and release
+  steps ask for before the release.
 
 Closed in R12 at sign-off (release run): lock, rebuilt (the committed LEF
 and Liberty equal the ones just built), design, size, bench, placement,
@@ -67,8 +72,8 @@ electrical, slack, corners, exceptions, constrained, clocks, sdc, power,
 routing, ir, gatesim, drc, mutants (26 of 30, 19 of 20 in control logic),
 lvs, rtl, goals and record. The release run's DRC ran 590 KLayout rules with
 no marker; under the release bars for a design over 10,000 cells it leaves
-out the kit's extra rules and density (R9's whole run ran 862 rules, no
-marker).
+out the kit's extra rules and density (R12's whole run, above, ran 862 rules
+with no marker).
 
 The targets are compared with measured results in the following table.
 Routed figures come from run R12 (release run on commit `9dec3e3`), the
