@@ -125,4 +125,80 @@ for {set round 1} {$round <= 10} {incr round} {
 puts "delay cells swapped to $swap_master: $swaps, kept for hold: $undone"
 timing_summary $report_dir/eco_setup_timing_after_swaps.rpt
 
+# ----------------------------------------------------------------------------
+# Slow drivers on near-critical setup paths
+# ----------------------------------------------------------------------------
+
+# R12's two worst setup paths (sign-off +0.142 and +0.299 ns at the slow
+# corner, into u_acc0 A_DIN[31] and A_DIN[19]) start at
+# u_accumulator.write_select[1], whose select fans out through a chain of
+# five sg13g2_buf_1 of fanout 8 (0.37 to 0.54 ns each), and carry four hold
+# delay cells that the eco stage put ahead of the SRAM data pins for their
+# 0.39 ns hold time. The third (+0.341 ns, into
+# u_cross_spectral.partial_vr_low[16]) starts in a similar chain of
+# sg13g2_buf_1 and sg13g2_buf_2. The eco stage repaired setup to 0.05 ns
+# only, before its hold cells went in. Here the delay cells are held as
+# they are, and repair_timing sizes and buffers the rest of each path up to
+# setup_margin, so that the hold cells keep their delay. The margin is this
+# stage's, on the one nominal extraction: R12's third path read +0.687 ns
+# here and +0.341 ns at sign-off's slow corner, whose wires carry 12% more
+# capacitance (the data path took 4.6% longer there). On a copy of R12's
+# eco database, a margin of 0.65 ns (trial T1) left that path at +0.341 ns
+# at sign-off; 0.80 ns (trial T2) gave +0.416 ns, over R9's +0.382 ns.
+set setup_margin 0.80
+set delay_insts {}
+foreach inst [$block getInsts] {
+    if {[regexp $delay_master_pattern [[$inst getMaster] getName]]} {
+        lappend delay_insts [get_cells [$inst getName]]
+    }
+}
+puts "delay cells held: [llength $delay_insts]"
+set_dont_touch $delay_insts
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
+unset_dont_touch $delay_insts
+timing_summary $report_dir/eco_setup_timing_after_sizing.rpt
+
+# ----------------------------------------------------------------------------
+# Hold top-up on the extracted design
+# ----------------------------------------------------------------------------
+
+# The eco stage repairs hold to 0.08 ns on estimated wires; once its cells
+# are routed and extracted, R12 read +0.045 ns at the fast corner here and
+# sign-off +0.0206 ns (u_acc2 A_DIN[14]), 25 ps less. Each data pin under
+# hold_target, with scan_en free (both modes), gets a delay cell of its own
+# when its setup slack allows it, as in the eco stage.
+set hold_target 0.08
+set hold_cells_master sg13g2_dlygate4sd1_1
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $delay_cells
+# The endpoints are listed before the first edit, which changes the graph.
+set short_ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $hold_target] {
+    if {[$path_end is_output_delay] || ![$path_end is_check]} continue
+    set pin [[$path_end vertex] pin]
+    if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} continue
+    lappend short_ends [list $pin [sta::time_sta_ui [$path_end slack]]]
+}
+set topup 0
+foreach entry $short_ends {
+    lassign $entry pin slack
+    set pin_name [get_full_name $pin]
+    set need [expr {$hold_target - $slack}]
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]
+    if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 4 * $need + 0.2} {
+        puts [format "hold top-up %-50s %7.3f ns: setup slack too small" $pin_name $slack]
+        continue
+    }
+    set name "eco_setup_hold_$topup"
+    insert_buffer -buffer_cell $hold_cells_master -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+    puts [format "hold top-up %-50s %7.3f ns: %s" $pin_name $slack $hold_cells_master]
+    incr topup
+}
+puts "hold top-up delay cells: $topup"
+set_dont_use $delay_cells
+set_case_analysis 0 [get_ports scan_en]
+timing_summary $report_dir/eco_setup_timing_after_topup.rpt
+
 source [file join $flow_dir eco_end.tcl]
