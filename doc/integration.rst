@@ -18,8 +18,10 @@ interface datasheet, and the processing in the Kokomo-SPP design
 specification. These notes give what the chip must provide around the
 block.
 
-Every figure below comes from run R12 (views of commit 12a78ea, release
-run on commit 9dec3e3), unless another run is named. R12 is R10's layout,
+Every figure below comes from run R14 (views of commit f952c20, first
+release run on commit ba48b7a), unless another run is named. R14 is R12's
+layout with setup and hold repaired again in the last routed eco stage, and
+R12 is R10's layout,
 built from an empty build folder on commit 88e34a4, with the clock
 balanced again after routing; its pins, LEF abstract and scan chains are
 R10's. The run table of the repository lists
@@ -129,14 +131,14 @@ with derates of 0.95 (early) and 1.05 (late) on cell and net delays.
 The clock insertion delay from each clock pin to the block's clock sinks is
 given in the following table for the slow corner (1.08 V, 125 C) and the
 fast corner (1.32 V, -40 C, SRAM macros at -55 C). The figures are those of
-the project's clock report on R12's final database with its extracted
+the project's clock report on R14's final database with its extracted
 parasitics, over every flop, latch and SRAM clock pin.
 
 ==============  ======  ==========  ==========  ==========
 Clock           Corner  Min (ns)    Mean (ns)   Max (ns)
 ==============  ======  ==========  ==========  ==========
-``clk``         slow    2.275       2.667       2.916
-``clk``         fast    0.991       1.154       1.331
+``clk``         slow    2.274       2.667       2.920
+``clk``         fast    0.991       1.154       1.329
 ``ring_clk``    slow    0.721       0.789       0.830
 ``ring_clk``    fast    0.310       0.338       0.359
 ==============  ======  ==========  ==========  ==========
@@ -150,7 +152,7 @@ values are given in the following table.
 ==============  ======  ==========  ==========
 Clock           Corner  Min (ns)    Max (ns)
 ==============  ======  ==========  ==========
-``clk``         slow    2.339       2.585
+``clk``         slow    2.338       2.585
 ``clk``         fast    1.027       1.135
 ``ring_clk``    slow    0.690       0.763
 ``ring_clk``    fast    0.291       0.322
@@ -158,7 +160,7 @@ Clock           Corner  Min (ns)    Max (ns)
 
 The port budgets of section 4 are counted from the clock arrival at the
 block register closest to the mean, and every register on a port path lies
-within 0.167 ns of the mean at the slow corner (R12 sign-off; the bound is
+within 0.167 ns of the mean at the slow corner (R14 sign-off; the bound is
 0.5 ns). The chip must therefore clock its own registers on these paths
 within the Liberty views' window after the edge at the block's clock pin;
 a chip timed with the Liberty views gets these delays from them.
@@ -257,13 +259,13 @@ a block strap of the same net. The block uses no TopMetal2.
 The static IR drop may be at most 3% per rail (36 mV at 1.20 V), from the
 chip's supply to every cell. This budget is shared between the chip grid and
 the block grid. The block's own drop from its TopMetal1 pins to its cells
-is given in the following table (R12 sign-off).
+is given in the following table (R14 sign-off).
 
 =====  =========  ==================
 Rail   Drop       Left to the chip
 =====  =========  ==================
 VDD    0.167%     2.833% (34.0 mV)
-VSS    0.128%     2.872% (34.5 mV)
+VSS    0.127%     2.873% (34.5 mV)
 =====  =========  ==================
 
 6.3 Power
@@ -272,7 +274,7 @@ VSS    0.128%     2.872% (34.5 mV)
 The block's power at the typical corner (1.20 V, 25 C) with ``clk`` at
 8.70 ns is given in the following table for the three testbench loads, each
 with pass-through traffic. The figures come from the power reports of
-section 9, written by ``make views`` on R12's final database and SPEF. The
+section 9, written by ``make views`` on R14's final database and SPEF. The
 SRAM macros have a typical power model only, so every figure that includes
 them is an estimate. The chip grid must be sized for the sustained
 load.
@@ -281,8 +283,8 @@ load.
 Load       Standard cells  SRAM macros     Total           Clock network
            (mW)            (mW, estimate)  (mW, estimate)  (mW)
 =========  ==============  ==============  ==============  ==============
-sustained  91.70           22.52           114.22          42.75
-half       51.53           6.66            58.19           24.73
+sustained  91.71           22.52           114.23          42.75
+half       51.53           6.66            58.19           24.72
 idle       12.59           0.002           12.59           7.06
 =========  ==============  ==============  ==============  ==============
 
@@ -353,7 +355,7 @@ Chain  Flops   Lockup latches
 
 In the shift mode both clocks run at 40 ns from one source, ``rst_n`` and
 ``ring_rst_n`` have no effect, and the pass-through outputs toggle with the
-chains. The shift simulation of R12's final netlist passes on all four
+chains. The shift simulation of R14's final netlist passes on all four
 chains.
 
 8.3 SRAM test pins
@@ -403,7 +405,7 @@ LEF's pins to the RTL top's ports and edges.
 The clock-to-output arcs are written with the clock port driven by the
 SDC's driving cell, and that cell's nominal delay is taken off them, so the
 arcs hold the slew that a driven clock pin puts on the block's first clock
-buffer. On R12's final database the check passes at both corners. The worst
+buffer. On R14's final database the check passes at both corners. The worst
 differences are +22.9 ps setup (``rst_n``) and -14.8 ps hold at the slow
 corner, and -16.8 ps setup and +15.2 ps hold (``scan_en``) at the fast one,
 and every output port agrees within 2 ps (R10: +22.9 and -14.9 ps slow,

@@ -41,6 +41,10 @@ V1     7b0ea20      views        .         .         .       .         .      . 
 R11a   scratch      timing       +0.407    0         +0.0357 .         .      .               route_r11.rst
 R11    scratch      timing       +0.103    0         +0.030  0         .      2,546,025       route_r11.rst
 R12    12a78ea      sign-off     +0.142    0         +0.0206 0         0      2,546,487       route_r12.rst
+T1     scratch      timing       +0.341    0         +0.0596 .         .      .               route_r14.rst
+T2     scratch      timing       +0.416    0         +0.0651 .         .      .               route_r14.rst
+R13    69a01da      rebuild      +0.142    0         +0.0206 0         .      2,546,487       route_r13.rst
+R14    f952c20      sign-off     +0.416    0         +0.0651 0         0      2,547,300       route_r14.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -76,4 +80,13 @@ R12 ran flow/eco_clock.tcl in two passes in make's chain (commit 2c83430) on
 a build folder whose stages up to eco_edit were R10's; its views are
 committed in 12a78ea, its figures recorded in 309f4ff and its release run
 made on 9dec3e3. Its hold figure is the fast corner's (+0.020596 ns func).
+T1 and T2 were trials of the setup and hold steps of flow/eco_setup.tcl
+on a copy of R12's build folder, judged by sign-off's slack and electrical
+checks (and clocks, T1); their hold figures are the fast corner's. R13 is
+make signoff in a fresh clone of commit 69a01da with no build folder: every
+database equals R12's byte for byte, so its figures are R12's. R14 is R12
+with eco_setup of commit 198140c; its views are committed in f952c20 and
+its figures recorded in ba48b7a. Its hold figure is the fast corner's
+(+0.065139 ns func). Its first release run failed on the rtl check alone,
+which passed when run again on the same input (record route_r14.rst).
 A dot means that the run gives no such figure.

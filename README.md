@@ -15,98 +15,94 @@ cycles. The block holds seven SRAM macros and, at FFT_POINTS = 32, about
 The routed design above shows Metal3 to TopMetal1: the corner-turn banks
 on the north edge, the accumulator stack with its channel and the spectrum
 store on the south-east, the logic in the west strip and middle band, and
-the TopMetal1 straps of the grid (run R12).
+the TopMetal1 straps of the grid (run R14).
 
 ## Status
 
-The design passes sign-off and the project's own checks. `signoff run
-signoff/kokomo_spp.toml --release` on commit `9dec3e3` reads SIGNOFF PASS,
-31 checks passed, with frozen, levels and faults not applicable (run
-R12), and every project script passes on R12's final database: scan shift,
-reset X, the clock report, the three power runs with their ratios, the grid
-current check and the read-back of the views. Nothing is listed in
-`signoff/pending`. Release 1.0 is that commit, tagged `v1.0` (see
-below).
+Figures in this README are from commit `ba48b7a` (run R14) unless another
+run is named. Two layouts stand:
 
-R12 is R10's layout with the clock balanced again after routing. The
-stage `flow/eco_clock.tcl` runs twice between the routed eco stages, each
-pass on the extracted wires of the stage before it (commit `2c83430`), and
-took the clock report's flop skew from 0.833 ns (R10) to 0.404 ns and the
-latest flop from 3.209 to 2.916 ns at the slow corner (records
-`runs/route_r11.rst` for the stage and `runs/route_r12.rst` for the run).
-R12's views are committed in `12a78ea` and its figures were recorded with
-`signoff run --only ... --record` in `309f4ff`.
+- R12, release 1.0 (commit `9dec3e3`, tagged `v1.0`): `signoff run
+  signoff/kokomo_spp.toml --release` read SIGNOFF PASS, 31 checks passed,
+  and every project script passed. R13 rebuilt it with `make signoff` in a
+  fresh clone of commit `69a01da` (R12's flow and views; it differs from
+  `9dec3e3` in records and documents only) with no build folder and an
+  empty `HOME`: every database from synthesis to the final one, the
+  netlists, the LEF, both Liberty views and both SDCs came out equal byte
+  for byte to R12's, every SPEF equal but its date line, and the GDS equal
+  to KLayout's `strmcmp` (record `runs/route_r13.rst`). R13's scripts all
+  passed, and its sign-off run had passed every check but drc, still
+  running, when this README was written.
+- R14, the current design (commits `198140c` to `ba48b7a`): R12 with the
+  last eco stage, `flow/eco_setup.tcl`, sizing the slow select and operand
+  chains of the worst setup paths with every hold delay cell held, and
+  giving each data pin under 0.08 ns of hold its own delay cell (record
+  `runs/route_r14.rst`). It wins back R9's margins: setup +0.416 ns at the
+  slow corner (R12 +0.142, R9 +0.382) and hold +0.0651 ns at the fast
+  corner (R12 +0.0206, R9 +0.037). Every project script passes on it.
 
-How R12 was built: `make gds` on commit `2c83430` in a build folder whose
-stages up to the first routed eco stage (eco_edit) are R10's. R10 built
-every stage from synthesis in an empty build folder on a new machine (commit
-`88e34a4`), and no input of those stages has changed since; a second build
-of that commit in a fresh clone gave the same databases byte for byte. The
-two clock passes and every later stage ran in R12; pass 1 wrote a database
-equal byte for byte to the one of trial R11. R12 itself has not been rebuilt
-in a fresh clone with an empty build folder. The whole sign-off run without
-the release bars, as `make signoff` runs it, was made on R12 as well
-(`signoff run signoff/kokomo_spp.toml` on commit `d136c90`, whose flow and
-views equal `9dec3e3`'s): SIGNOFF PASS, 31 checks passed, its DRC running
-862 KLayout rules, the kit's extra rules and density included, with no
-marker (106 minutes). The RTL is frozen (see below).
+R14 is not signed off yet. Its release run on `ba48b7a` read SIGNOFF FAIL:
+30 checks passed and the rtl check failed, finding no partner for 406
+renamed registers of the final netlist that R12's run had matched; the same
+check run alone on the same commit and database then passed, 7 of 7 items.
+The check gave two verdicts on one input and the cause was not found. A
+second release run on `ba48b7a` was under way when this README was
+written. Nothing is listed in `signoff/pending`.
 
-What stays open, as weaknesses rather than failed checks:
+What stays open:
 
-- Timing margin. Setup at the slow corner is +0.142 ns (R9 +0.382, R10
-  +0.205) and hold at the fast corner +0.0206 ns (R9 +0.037, R10
-  +0.0004). Both worst paths end on SRAM data inputs (setup on `u_acc0`
-  A_DIN[31] from `u_accumulator.write_select[1]`, hold on `u_acc2`
-  A_DIN[14]); the SRAM clock pins sit 0.39 ns before to 0.13 ns after the
-  mean arrival. The margins of R9 have not been won back.
+- R14's release run: until one passes whole, the signed-off design is R12
+  (release 1.0), with setup +0.142 ns and hold +0.0206 ns.
+- R14 has not been rebuilt from a clean checkout: its stages from eco_setup on
+  ran once, in the project's build folder on R12's stages (its final
+  database equals that of trial T2, which ran with 6 threads).
 - The routed eco still does the bulk of hold repair after detailed routing:
-  415 hold buffers and 2,850 rerouted nets in R12.
-- R12 has not been built from a clean checkout with an empty build folder
-  (about four hours to GDS on this machine), which the closure and release
-  steps ask for before the release.
+  415 hold buffers and 2,850 rerouted nets (eco), and 42 delay cells and
+  341 nets more in eco_setup (R14).
 
-Closed in R12 at sign-off (release run): lock, rebuilt (the committed LEF
-and Liberty equal the ones just built), design, size, bench, placement,
-structure, antenna, grid, coverage, crossings, equiv, macros, parasitics,
-electrical, slack, corners, exceptions, constrained, clocks, sdc, power,
-routing, ir, gatesim, drc, mutants (26 of 30, 19 of 20 in control logic),
-lvs, rtl, goals and record. The release run's DRC ran 590 KLayout rules with
-no marker; under the release bars for a design over 10,000 cells it leaves
-out the kit's extra rules and density (R12's whole run, above, ran 862 rules
-with no marker).
+Closed in R14's first release run (on `ba48b7a`): lock, rebuilt, design,
+size, bench, placement, structure, antenna, grid, coverage, crossings,
+equiv, macros, parasitics, electrical, slack, corners, exceptions,
+constrained, clocks, sdc, power, routing, ir, gatesim, drc (590 rules, no
+marker), mutants (26 of 30, 19 of 20 in control logic), lvs, goals and
+record; rtl failed there and passed alone on the same input. Under the
+release bars for a design over 10,000 cells, drc leaves out the kit's extra
+rules and density; R12's whole run without those bars ran 862 rules with no
+marker (106 minutes).
 
 The targets are compared with measured results in the following table.
-Routed figures come from run R12 (release run on commit `9dec3e3`), the
-others from the runs named; the runs are listed in `runs/runs.rst`.
+Routed figures come from run R14 (first release run and scripts on
+commits `f952c20` and `ba48b7a`), the others from the runs named; the runs
+are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput `tile_cycles` | at most 2,048 | 2,048 | R12 sign-off, bench |
-| Result latency after the last beat | at most 2,400 cycles | 2,212 | R12 sign-off, bench |
-| Testbench | BENCH PASS | 16 of 16 items pass | R12 sign-off |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R12 sign-off |
-| Mutants, all modules | 26 of 30 | 26 of 30 | R12 sign-off |
-| Mutants, control logic | 14 of 20 | 19 of 20 | R12 sign-off |
-| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R12 sign-off |
-| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R12 |
-| Utilization | 54% at the floorplan | 53.89% at the floorplan (R10), 58.6% routed | R12 sign-off |
-| Setup, 8.70 ns | no negative slack | +0.142 ns slow, +2.424 ns typical, +2.885 ns fast (func); shift +17.933, +19.436, +19.574 ns; TNS 0 | R12 sign-off |
-| Hold | no negative slack | func +0.147 ns slow, +0.072 ns typical, +0.0206 ns fast; shift +0.146, +0.072, +0.0206 ns; TNS 0 | R12 sign-off |
-| Port registers near the mean arrival | within 0.5 ns | 0.167 ns at the slow corner | R12 sign-off |
-| Clock slew at the typical corner | at most 150 ps | 104.0 ps | R12 sign-off |
-| SRAM input slew, slow corner | at most 0.5952 ns | 0.520 ns (75 ps of room) | R12 sign-off |
-| Global route | no overflow | 0 overflow | R10 (R12 keeps R10's global route) |
-| Detailed route | no violation | 0 violations, 4.94 m | R12 sign-off |
-| DRC | no marker | 0 markers, 590 rules | R12 sign-off |
-| LVS | pass | 11 of 11 items | R12 sign-off |
-| IR drop | at most 3% | 0.167% VDD, 0.128% VSS | R12 sign-off |
-| Idle / sustained standard-cell power | at most 15% | 13.7% (12.59 / 91.70 mW) | R12, `make views` |
-| Half / sustained standard-cell power | at most 60% | 56.2% (51.53 / 91.70 mW) | R12, `make views` |
-| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R12, `make views` |
-| Grid current density | within the LEF's DC limits | Metal1 23.3%, Via1 7.3% of their limits (VDD) | R12, `make grid-current` |
-| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R12, `make scan-shift-final` |
-| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.404 ns, latest flop 2.916 ns, skew 0.642 ns, SRAMs -0.393 to +0.131 ns from the mean | R12, `make clock-report` |
-| View read-back | within 50 ps of flat timing | 22.9 ps slow, 16.8 ps fast | R12, `make views-check` |
+| Throughput `tile_cycles` | at most 2,048 | 2,048 | R14 sign-off, bench |
+| Result latency after the last beat | at most 2,400 cycles | 2,212 | R14 sign-off, bench |
+| Testbench | BENCH PASS | 16 of 16 items pass | R14 sign-off |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R14 sign-off |
+| Mutants, all modules | 26 of 30 | 26 of 30 | R14 sign-off |
+| Mutants, control logic | 14 of 20 | 19 of 20 | R14 sign-off |
+| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R14 sign-off |
+| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R14 |
+| Utilization | 54% at the floorplan | 53.89% at the floorplan (R10), 58.6% routed | R14, `make clock-report` |
+| Setup, 8.70 ns | no negative slack | +0.416 ns slow, +2.424 ns typical, +2.885 ns fast (func); shift +17.933, +19.436, +19.574 ns; TNS 0 | R14 sign-off |
+| Hold | no negative slack | func +0.163 ns slow, +0.133 ns typical, +0.0651 ns fast; shift +0.163, +0.133, +0.0652 ns; TNS 0 | R14 sign-off |
+| Port registers near the mean arrival | within 0.5 ns | 0.167 ns at the slow corner | R14 sign-off |
+| Clock slew at the typical corner | at most 150 ps | 101.8 ps | R14 sign-off |
+| SRAM input slew, slow corner | at most 0.5952 ns | 0.524 ns (71 ps of room) | R14 sign-off |
+| Global route | no overflow | 0 overflow | R10 (R14 keeps R10's global route) |
+| Detailed route | no violation | 0 violations, 4.94 m | R14 sign-off |
+| DRC | no marker | 0 markers, 590 rules | R14 sign-off |
+| LVS | pass | 11 of 11 items | R14 sign-off |
+| IR drop | at most 3% | 0.167% VDD, 0.127% VSS | R14 sign-off |
+| Idle / sustained standard-cell power | at most 15% | 13.7% (12.59 / 91.71 mW) | R14, `make views` |
+| Half / sustained standard-cell power | at most 60% | 56.2% (51.53 / 91.71 mW) | R14, `make views` |
+| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R14, `make views` |
+| Grid current density | within the LEF's DC limits | Metal1 23.3%, Via1 7.3% of their limits (VDD) | R14, `make grid-current` |
+| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R14, `make scan-shift-final` |
+| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.407 ns, latest flop 2.920 ns, skew 0.646 ns, SRAMs -0.393 to +0.135 ns from the mean | R14, `make clock-report` |
+| View read-back | within 50 ps of flat timing | 22.9 ps slow, 16.8 ps fast | R14, `make views-check` |
 
 ## Release 1.0
 
@@ -116,20 +112,21 @@ passed, with frozen, levels and faults not applicable (run R12, record
 `runs/route_r12.rst`), and every project script passed on R12's final
 database. Its hand-off views are:
 
-- committed, in `views/`: the LEF abstract and the slow and fast Liberty
-  views, written by `make views` from R12's final database (commit
-  `12a78ea`; the LEF equals R10's);
+- committed, in `views/` at the tag: the LEF abstract and the slow and
+  fast Liberty views, written by `make views` from R12's final database
+  (commit `12a78ea`; the LEF equals R10's);
 - built by `make views` into `build/kokomo_spp/views`: the GDS that
   sign-off reads, the final netlist with and without physical-only cells,
   the SPEF, the SDC of the `func` and `shift` modes and the power reports
-  of the idle, half-load and sustained runs (excerpts in
-  `runs/power_final.rst`).
+  of the idle, half-load and sustained runs (R12's excerpts in
+  `runs/power_final.rst` at the tag).
 
-The integration notes are `doc/integration.rst`. The release was not
-rebuilt in a fresh clone with an empty build folder: R12's stages up to
-eco_edit are those of R10, whose fresh-clone build of commit `88e34a4` gave
-the same databases byte for byte, and its later stages ran once in the
-project's build folder.
+The integration notes are `doc/integration.rst`; since R14 they and the
+committed views are R14's (commit `f952c20`), and the release's own views
+are those of the tag. The release was rebuilt after the tag, in run R13:
+`make signoff` in a fresh clone of `69a01da`, whose flow and views equal
+the tag's, with no build folder, gave R12's databases and views byte for
+byte (see Status).
 
 ## RTL freeze
 
