@@ -18,8 +18,8 @@ interface datasheet, and the processing in the Kokomo-SPP design
 specification. These notes give what the chip must provide around the
 block.
 
-Every figure below comes from run R14 (views of commit f952c20, first
-release run on commit ba48b7a), unless another run is named. R14 is R12's
+Every figure below comes from run R14 (views of commit f952c20, release
+run on commit ba48b7a), unless another run is named. R14 is R12's
 layout with setup and hold repaired again in the last routed eco stage, and
 R12 is R10's layout,
 built from an empty build folder on commit 88e34a4, with the clock

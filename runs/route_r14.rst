@@ -147,8 +147,10 @@ netlist against synthesis), gatesim and LVS passed in the failed run.
 Every other check passed there: DRC 590 rules with no marker, LVS 11 of
 11, IR drop 0.1665% VDD and 0.127% VSS, port registers within 0.167 ns of
 the mean, clock slew 101.8 ps, mutants 26 of 30 and 19 of 20. A second
-release run on the same commit was started at 20:15 UTC; its verdict is
-not in this record.
+release run on the same commit (20:15 to 21:10 UTC, -j 6) read SIGNOFF
+PASS, 31 checks passed, with frozen, levels and faults not applicable; its
+rtl check passed as the run alone had, and its figures equal the first
+run's.
 
 6. Project scripts
 ==================
@@ -180,14 +182,13 @@ views read-back      pass on R14's own views: worst +22.9 ps setup
 7. Status
 =========
 
-R14 wins back R9's margins: setup +0.416 ns at the slow corner (R9
+R14 passes the release run and wins back R9's margins: setup +0.416 ns at the slow corner (R9
 +0.382) and hold +0.0651 ns at the fast corner (R9 +0.037), with the clock
 report, power ratios and SRAM slew room as in R12. What it leaves:
 
 - the routed eco still inserts 415 hold buffers and reroutes 2,850 nets
   (eco stage, unchanged), and eco_setup adds 42 delay cells and 341 nets;
-- R14's first release run failed on the rtl check, which passed when run
-  again alone on the same input; R14 is signed off only once a release run
-  passes whole;
+- the rtl check failed once on R14 and passed twice on the same input,
+  cause not found;
 - R14 was built on R12's build folder from eco_setup on, and has not been
   rebuilt in a fresh clone with an empty build folder.

@@ -88,5 +88,6 @@ database equals R12's byte for byte, so its figures are R12's. R14 is R12
 with eco_setup of commit 198140c; its views are committed in f952c20 and
 its figures recorded in ba48b7a. Its hold figure is the fast corner's
 (+0.065139 ns func). Its first release run failed on the rtl check alone,
-which passed when run again on the same input (record route_r14.rst).
+which passed when run again on the same input; its second release run
+passed (record route_r14.rst).
 A dot means that the run gives no such figure.

@@ -41,18 +41,22 @@ run is named. Two layouts stand:
   slow corner (R12 +0.142, R9 +0.382) and hold +0.0651 ns at the fast
   corner (R12 +0.0206, R9 +0.037). Every project script passes on it.
 
-R14 is not signed off yet. Its release run on `ba48b7a` read SIGNOFF FAIL:
-30 checks passed and the rtl check failed, finding no partner for 406
-renamed registers of the final netlist that R12's run had matched; the same
-check run alone on the same commit and database then passed, 7 of 7 items.
-The check gave two verdicts on one input and the cause was not found. A
-second release run on `ba48b7a` was under way when this README was
-written. Nothing is listed in `signoff/pending`.
+R14 is signed off: a second `signoff run signoff/kokomo_spp.toml
+--release` on `ba48b7a` (20:15 to 21:10 UTC) read SIGNOFF PASS, 31 checks
+passed, with frozen, levels and faults not applicable. The first release
+run on the same commit had read SIGNOFF FAIL, 30 checks passed and the rtl
+check failed: it found no partner for 406 renamed registers of the final
+netlist that R12's run had matched. The same check run alone on the same
+commit and database then passed, 7 of 7 items, and so it did in the
+second release run. The check gave two verdicts on one input and the cause
+was not found; this is listed below. Nothing is listed in
+`signoff/pending`.
 
 What stays open:
 
-- R14's release run: until one passes whole, the signed-off design is R12
-  (release 1.0), with setup +0.142 ns and hold +0.0206 ns.
+- The rtl check of sign-off failed once on R14 and passed twice on the
+  same input (record `runs/route_r14.rst`); a release verdict on this
+  design rests on a run in which it passes.
 - R14 has not been rebuilt from a clean checkout: its stages from eco_setup on
   ran once, in the project's build folder on R12's stages (its final
   database equals that of trial T2, which ran with 6 threads).
@@ -60,19 +64,19 @@ What stays open:
   415 hold buffers and 2,850 rerouted nets (eco), and 42 delay cells and
   341 nets more in eco_setup (R14).
 
-Closed in R14's first release run (on `ba48b7a`): lock, rebuilt, design,
+Closed in R14's second release run (on `ba48b7a`): lock, rebuilt, design,
 size, bench, placement, structure, antenna, grid, coverage, crossings,
 equiv, macros, parasitics, electrical, slack, corners, exceptions,
 constrained, clocks, sdc, power, routing, ir, gatesim, drc (590 rules, no
-marker), mutants (26 of 30, 19 of 20 in control logic), lvs, goals and
-record; rtl failed there and passed alone on the same input. Under the
+marker), mutants (26 of 30, 19 of 20 in control logic), lvs, rtl, goals
+and record. Under the
 release bars for a design over 10,000 cells, drc leaves out the kit's extra
 rules and density; R12's whole run without those bars ran 862 rules with no
 marker (106 minutes).
 
 The targets are compared with measured results in the following table.
-Routed figures come from run R14 (first release run and scripts on
-commits `f952c20` and `ba48b7a`), the others from the runs named; the runs
+Routed figures come from run R14 (release runs and scripts on commits
+`f952c20` and `ba48b7a`; the two release runs gave the same figures), the others from the runs named; the runs
 are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
