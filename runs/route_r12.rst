@@ -101,7 +101,8 @@ The figures were recorded with ``signoff run signoff/kokomo_spp.toml
 with the pending list empty, read SIGNOFF PASS: 31 checks passed, with
 frozen, levels and faults not applicable (50 minutes, 8 cores). Its DRC ran
 590 KLayout rules with no marker; the release bars leave out the kit's
-extra rules and density for a design over 10,000 cells.
+extra rules for a design over 10,000 cells, and density was not checked
+(sign-off's note).
 
 =========  =======================  ==========  ==========  ==========
 Mode       Check                    R10         R11         R12
@@ -132,7 +133,8 @@ The whole run without the release bars, ``signoff run
 signoff/kokomo_spp.toml`` on commit ``d136c90`` (flow and views as
 ``9dec3e3``; 6 cores), also read SIGNOFF PASS, 31 checks passed, with the
 same timing figures. Its DRC ran 862 KLayout rules, the kit's extra rules
-and density included, with no marker, in 6,381 s.
+included, with no marker, in 6,381 s; density was not checked (sign-off's
+note; an earlier version of this record said that it was).
 
 6. Project scripts
 ==================

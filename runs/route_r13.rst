@@ -47,16 +47,15 @@ exactly.
 ===========
 
 ``make signoff`` went on, after the GDS and the timing views, to the whole
-sign-off run (``signoff run signoff/kokomo_spp.toml``, without the release
-bars) beside the project's scripts, from 19:27 UTC. By 20:25 UTC every
-check but drc had passed: lock and frozen not applicable (the clone has no
-lock folder beside it, and nothing is frozen); rebuilt, design, size,
-bench, placement, structure, coverage, grid, antenna, crossings, equiv,
-macros, parasitics, electrical, mutants, slack, corners, exceptions,
-clocks, constrained, sdc, power, routing, gatesim, ir, lvs and rtl passed
-(rtl 7 of 7 items). The drc check (862 rules with the kit's extra rules
-and density, 106 minutes on R12) was still running, so the run's verdict
-is not in this record.
+sign-off run (``signoff run signoff/kokomo_spp.toml --record``, without the
+release bars) beside the project's scripts, from 19:27 UTC, and read
+SIGNOFF PASS: 29 checks passed; lock, frozen, levels, faults and record
+not applicable (the clone has no lock folder beside it, nothing is frozen,
+and the run wrote the record rather than comparing it). Among them rtl
+passed 7 of 7 items and drc ran 862 KLayout rules, the kit's extra rules
+included, with no marker (6,768 s); density was not checked (sign-off's
+note). ``make signoff`` ended "signoff: every step passed" at 21:20 UTC,
+6 h 20 min after it started.
 
 The scripts passed: scan shift (four chains of 2,568 to 2,569 flops; the
 broken copy fails on chain 1), reset X, the clock report, power (91.699,

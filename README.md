@@ -30,9 +30,10 @@ run is named. Two layouts stand:
   empty `HOME`: every database from synthesis to the final one, the
   netlists, the LEF, both Liberty views and both SDCs came out equal byte
   for byte to R12's, every SPEF equal but its date line, and the GDS equal
-  to KLayout's `strmcmp` (record `runs/route_r13.rst`). R13's scripts all
-  passed, and its sign-off run had passed every check but drc, still
-  running, when this README was written.
+  to KLayout's `strmcmp` (record `runs/route_r13.rst`). Its sign-off run
+  read SIGNOFF PASS, 29 checks passed (lock, frozen, levels, faults and
+  record not applicable; drc 862 rules, no marker), and every project
+  script passed: `make signoff` ended "every step passed" after 6 h 20 min.
 - R14, the current design (commits `198140c` to `ba48b7a`): R12 with the
   last eco stage, `flow/eco_setup.tcl`, sizing the slow select and operand
   chains of the worst setup paths with every hold delay cell held, and
@@ -71,8 +72,9 @@ constrained, clocks, sdc, power, routing, ir, gatesim, drc (590 rules, no
 marker), mutants (26 of 30, 19 of 20 in control logic), lvs, rtl, goals
 and record. Under the
 release bars for a design over 10,000 cells, drc leaves out the kit's extra
-rules and density; R12's whole run without those bars ran 862 rules with no
-marker (106 minutes).
+rules; R12's whole run without those bars, and R13's, ran 862 rules with
+no marker (106 and 113 minutes). Density was checked in none of these runs
+(sign-off's note: "density was not checked").
 
 The targets are compared with measured results in the following table.
 Routed figures come from run R14 (release runs and scripts on commits
