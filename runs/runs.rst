@@ -45,6 +45,7 @@ T1     scratch      timing       +0.341    0         +0.0596 .         .      . 
 T2     scratch      timing       +0.416    0         +0.0651 .         .      .               route_r14.rst
 R13    69a01da      rebuild      +0.142    0         +0.0206 0         .      2,546,487       route_r13.rst
 R14    f952c20      sign-off     +0.416    0         +0.0651 0         0      2,547,300       route_r14.rst
+R15    65124e2      rebuild      +0.416    0         +0.0651 0         .      2,547,300       route_r15.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -90,4 +91,6 @@ its figures recorded in ba48b7a. Its hold figure is the fast corner's
 (+0.065139 ns func). Its first release run failed on the rtl check alone,
 which passed when run again on the same input; its second release run
 passed (record route_r14.rst).
+R15 is make signoff in a fresh clone of commit 65124e2 with no build folder:
+every database equals R14's byte for byte, so its figures are R14's.
 A dot means that the run gives no such figure.

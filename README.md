@@ -58,9 +58,13 @@ What stays open:
 - The rtl check of sign-off failed once on R14 and passed twice on the
   same input (record `runs/route_r14.rst`); a release verdict on this
   design rests on a run in which it passes.
-- R14 has not been rebuilt from a clean checkout: its stages from eco_setup on
-  ran once, in the project's build folder on R12's stages (its final
-  database equals that of trial T2, which ran with 6 threads).
+- R15, `make signoff` in a fresh clone of commit `65124e2` (R14's flow and
+  views) with no build folder and an empty `HOME`, rebuilt R14 byte for
+  byte: every database, the netlists, the LEF, both Liberty views and both
+  SDCs equal R14's, every SPEF equal but its date line, the GDS equal to
+  `strmcmp` (record `runs/route_r15.rst`). Every project script passed
+  there, and so did every check of its sign-off run but drc, which was
+  still running when this was written: R15's sign-off verdict is open.
 - The routed eco still does the bulk of hold repair after detailed routing:
   415 hold buffers and 2,850 rerouted nets (eco), and 42 delay cells and
   341 nets more in eco_setup (R14).
