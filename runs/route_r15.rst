@@ -57,8 +57,24 @@ electrical, slack, corners, exceptions, constrained, clocks, sdc, routing,
 power, gatesim, ir, lvs (11 of 11) and rtl (7 of 7, 26 of 33,233 points on
 random cycles as in R12 and R14); lock and frozen were not applicable (the
 clone has no lock folder beside it, and nothing is frozen). The drc check,
-which runs the kit's whole deck without the release bars, was still running
-when this record was written (03:40 UTC).
+which runs the kit's whole deck without the release bars, passed at
+04:36 UTC: 862 KLayout rules in nine jobs, the kit's extra rules
+included, with no marker (6,917 s); density was not checked (sign-off's
+note). The run read SIGNOFF PASS, 29 checks passed, with lock, frozen,
+levels, faults and record not applicable (the run wrote the record rather
+than comparing it; the ``runs/signoff.csv`` it wrote equals the committed
+one). ``make signoff`` ended "signoff: every step passed" at 04:36 UTC,
+6 h 46 min after it started.
+
+Beside R15, ``signoff run signoff/kokomo_spp.toml --only drc -j 2`` ran on
+R14's GDS in the project's build folder (00:31 to 03:41 UTC), to have the
+kit's whole deck on R14's layout, which its release runs had checked under
+the release bars only (590 rules). With two cores the check ran the extra
+rules as one KLayout job, and it ended in ERROR: "klayout had not finished
+after 180 minutes" (the check's time-out), 2 of 3 items passed. It gives no
+verdict on R14's layout. With its default cores, the check in R15's run
+split those rules into six jobs and passed, on a GDS that ``strmcmp`` reads
+as equal to R14's.
 
 WNS from this run's timing reports, equal to R14's:
 
@@ -108,4 +124,6 @@ views read-back      pass: LEF against the RTL's ports; worst +22.9 ps
 
 The committed files of ``65124e2`` rebuild R14 exactly from a clean
 checkout, and every project script passes on the rebuild. R15 says nothing
-new about timing or layout: its figures are R14's. Its sign-off verdict waits on the drc check.
+new about timing or layout: its figures are R14's. Its sign-off run read
+SIGNOFF PASS (29 passed, drc 862 rules with no marker) and ``make
+signoff`` ended with every step passed.

@@ -20,7 +20,8 @@ the TopMetal1 straps of the grid (run R14).
 ## Status
 
 Figures in this README are from commit `ba48b7a` (run R14) unless another
-run is named. Two layouts stand:
+run is named. Two layouts stand (R12 and R14), each rebuilt from a clean
+checkout:
 
 - R12, release 1.0 (commit `9dec3e3`, tagged `v1.0`): `signoff run
   signoff/kokomo_spp.toml --release` read SIGNOFF PASS, 31 checks passed,
@@ -41,6 +42,15 @@ run is named. Two layouts stand:
   `runs/route_r14.rst`). It wins back R9's margins: setup +0.416 ns at the
   slow corner (R12 +0.142, R9 +0.382) and hold +0.0651 ns at the fast
   corner (R12 +0.0206, R9 +0.037). Every project script passes on it.
+- R15 rebuilt R14 with `make signoff` in a fresh clone of commit `65124e2`
+  (R14's flow and views) with no build folder and an empty `HOME`: every
+  database, the netlists, the LEF, both Liberty views and both SDCs came
+  out equal byte for byte to R14's, every SPEF equal but its date line,
+  and the GDS equal to `strmcmp` (record `runs/route_r15.rst`). Its
+  sign-off run read SIGNOFF PASS, 29 checks passed (lock, frozen, levels,
+  faults and record not applicable; drc 862 rules, no marker), and every
+  project script passed: `make signoff` ended "every step passed" after
+  6 h 46 min.
 
 R14 is signed off: a second `signoff run signoff/kokomo_spp.toml
 --release` on `ba48b7a` (20:15 to 21:10 UTC) read SIGNOFF PASS, 31 checks
@@ -58,13 +68,6 @@ What stays open:
 - The rtl check of sign-off failed once on R14 and passed twice on the
   same input (record `runs/route_r14.rst`); a release verdict on this
   design rests on a run in which it passes.
-- R15, `make signoff` in a fresh clone of commit `65124e2` (R14's flow and
-  views) with no build folder and an empty `HOME`, rebuilt R14 byte for
-  byte: every database, the netlists, the LEF, both Liberty views and both
-  SDCs equal R14's, every SPEF equal but its date line, the GDS equal to
-  `strmcmp` (record `runs/route_r15.rst`). Every project script passed
-  there, and so did every check of its sign-off run but drc, which was
-  still running when this was written: R15's sign-off verdict is open.
 - The routed eco still does the bulk of hold repair after detailed routing:
   415 hold buffers and 2,850 rerouted nets (eco), and 42 delay cells and
   341 nets more in eco_setup (R14).
@@ -76,8 +79,11 @@ constrained, clocks, sdc, power, routing, ir, gatesim, drc (590 rules, no
 marker), mutants (26 of 30, 19 of 20 in control logic), lvs, rtl, goals
 and record. Under the
 release bars for a design over 10,000 cells, drc leaves out the kit's extra
-rules; R12's whole run without those bars, and R13's, ran 862 rules with
-no marker (106 and 113 minutes). Density was checked in none of these runs
+rules; R12's whole run without those bars, R13's and R15's (on R14's
+layout) ran 862 rules with no marker (106, 113 and 115 minutes). A drc
+check alone on R14's GDS with two cores (`--only drc -j 2`) ended in
+ERROR, its one job of extra rules unfinished at the check's 180-minute
+time-out (record `runs/route_r15.rst`). Density was checked in none of these runs
 (sign-off's note: "density was not checked").
 
 The targets are compared with measured results in the following table.
