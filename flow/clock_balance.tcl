@@ -19,6 +19,10 @@ proc tree_cell {inst} {
     return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [string match sg13g2_*lgcp_* $master]}]
 }
 
+proc gate_cell {inst} {
+    return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
 proc tree_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -58,6 +62,9 @@ proc sta_pin {iterm} {
 # where the loads are sinks, since a delay cell's slow edge would reach the
 # flops, then delay cells for the rest.
 proc chain_cells {need sinks {buffers_only 0}} {
+    if {$need > 3.0} {
+        error "clock pad of $need ns asked for"
+    }
     if {$buffers_only} {
         set cells {}
         while {$need > 0.07} {
@@ -126,7 +133,22 @@ proc pad_net {net applied needs threshold} {
         set inst [$iterm getInst]
         if {[tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
             set child [tree_output $inst]
-            if {$need > $threshold} {
+            if {$need > $threshold && [gate_cell $inst]} {
+                # Below the gate, so that the chain stops with its registers
+                set loads {}
+                set direct 0
+                foreach load [$child getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads $load
+                        if {![tree_cell [$load getInst]]} {
+                            set direct 1
+                        }
+                    }
+                }
+                incr added [insert_chain $loads [chain_cells $need $direct]]
+                set child [[lindex $loads 0] getNet]
+                incr added [pad_net $child [expr {$applied + $need}] need_of $threshold]
+            } elseif {$need > $threshold} {
                 incr added [insert_chain [list $iterm] [chain_cells $need 0]]
                 incr added [pad_net $child [expr {$applied + $need}] need_of $threshold]
             } else {
@@ -147,7 +169,41 @@ proc pad_net {net applied needs threshold} {
     return $added
 }
 
-# Registers arriving more than window ns before the latest register are
+# A pad cell whose loads are all tree cells and still come early takes the
+# next slower cell, rather than a second chain being added below it.
+proc slow_pads {needs threshold} {
+    global block
+    upvar $needs need_of
+    # Next slower cell and the delay that it adds at the slow corner, in ns
+    set slower {
+        sg13g2_buf_2         {sg13g2_buf_1         0.05}
+        sg13g2_buf_1         {sg13g2_dlygate4sd1_1 0.13}
+        sg13g2_dlygate4sd1_1 {sg13g2_dlygate4sd2_1 0.09}
+        sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd3_1 0.27}
+    }
+    set slowed 0
+    foreach inst [$block getInsts] {
+        if {![string match clock_pad_* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![dict exists $slower $master]} continue
+        lassign [dict get $slower $master] next step
+        set input [$inst findITerm A]
+        if {![dict exists $need_of $input] || [dict get $need_of $input] <= max($threshold, 0.8 * $step)} continue
+        set sinks 0
+        foreach load [[tree_output $inst] getITerms] {
+            if {[$load isInputSignal] && ![tree_cell [$load getInst]]} {
+                set sinks 1
+            }
+        }
+        if {$sinks} continue
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        incr slowed
+    }
+    return $slowed
+}
+
+# Registers arriving more than window ns before the window's top (the
+# latest register, or the arrival that all but a share of them reach) are
 # padded up to it. Pads sit behind the clock gates wherever a gate's
 # registers all come early, so the chains switch only with their registers.
 # SRAM clock pins are padded with buffers alone to sram_lead ns before the
@@ -156,7 +212,7 @@ proc pad_net {net applied needs threshold} {
 # read paths, and a trial with them at the mean and padded by delay cells
 # put them 0.18 ns after the registers at the fast corner and 0.66 ns
 # before them at the slow one.
-proc balance_clock {clock port window {rounds 3} {sram_lead 0.25}} {
+proc balance_clock {clock port window {share 0.0} {rounds 6} {sram_lead 0.25}} {
     global block balance_count
     if {![info exists balance_count]} {
         set balance_count 0
@@ -172,15 +228,27 @@ proc balance_clock {clock port window {rounds 3} {sram_lead 0.25}} {
                 lappend flops $time
             }
         }
-        set latest [tcl::mathfunc::max {*}$flops]
-        set floor  [expr {$latest - $window}]
-        puts [format "balance %s round %d: registers %.3f to %.3f ns" $clock $round [tcl::mathfunc::min {*}$flops] $latest]
+        # The window is set in the first round only, so that a pad that
+        # overshoots is not chased by every other branch
+        if {$round == 1} {
+            set latest [window_top $arrivals $share]
+            set floor  [expr {$latest - $window}]
+        }
+        puts [format "balance %s round %d: registers %.3f to %.3f ns" $clock $round [tcl::mathfunc::min {*}$flops] \
+            [tcl::mathfunc::max {*}$flops]]
         set needs {}
         dict for {iterm time} $arrivals {
             set target [expr {[[[$iterm getInst] getMaster] isBlock] ? $floor - $sram_lead : $floor + 0.04}]
             dict set needs $iterm [expr {$target - $time}]
         }
         below_need $root needs
+        if {$round > 1} {
+            set slowed [slow_pads needs 0.07]
+            puts "balance $clock round $round: $slowed pad cells slowed"
+            if {$slowed > 0} {
+                continue
+            }
+        }
         set added [pad_net $root 0.0 needs 0.07]
         puts "balance $clock round $round: $added cells"
         incr total $added
@@ -190,4 +258,82 @@ proc balance_clock {clock port window {rounds 3} {sram_lead 0.25}} {
     set arrivals [sink_arrivals $clock]
     puts [format "balance %s: %d cells, sinks %.3f to %.3f ns" $clock $total \
         [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
+
+# Top of the balance window: the arrival that all but a share of the
+# registers reach, so that one late branch does not set it for all
+proc window_top {arrivals share} {
+    set flops {}
+    dict for {iterm time} $arrivals {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend flops $time
+        }
+    }
+    set flops [lsort -real $flops]
+    set index [expr {min([llength $flops] - 1, int([llength $flops] * (1.0 - $share)))}]
+    return [lindex $flops $index]
+}
+
+# Leaf buffers are sized one step a round: down where all their registers
+# come early by more than a step, which delays them and saves input and
+# internal power, and up where all of them come after the window's top. A
+# leaf whose slow-corner slew at any register would pass max_slew goes back
+# to its size.
+proc size_leaves {clock window share max_slew {rounds 3}} {
+    global block
+    set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+    set larger  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [sink_arrivals $clock]
+        set top   [window_top $arrivals $share]
+        set floor [expr {$top - $window + 0.04}]
+        set changed {}
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $smaller $master] && ![dict exists $larger $master]} continue
+            set net [tree_output $inst]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set earliest 1e9
+            set latest  -1e9
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                if {![dict exists $arrivals $load] || [tree_cell [$load getInst]]} {
+                    set earliest -1e9
+                    break
+                }
+                set time [dict get $arrivals $load]
+                set earliest [expr {min($earliest, $time)}]
+                set latest   [expr {max($latest, $time)}]
+            }
+            if {$earliest < 0} continue
+            if {$floor - $earliest >= 0.08 && [dict exists $smaller $master]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+                lappend changed [list $inst $master]
+            } elseif {$earliest > $top && [dict exists $larger $master]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+                lappend changed [list $inst $master]
+            }
+        }
+        estimate_parasitics -placement
+        set kept 0
+        foreach entry $changed {
+            lassign $entry inst master
+            set worst 0.0
+            foreach load [[tree_output $inst] getITerms] {
+                if {![$load isInputSignal]} continue
+                set worst [expr {max($worst, [get_property [sta_pin $load] slew_max_rise])}]
+            }
+            if {$worst > $max_slew} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            } else {
+                incr kept
+            }
+        }
+        puts [format "size %s round %d: %d of %d leaf buffers, window top %.3f ns" $clock $round $kept [llength $changed] $top]
+        incr total $kept
+        if {$kept == 0} break
+    }
+    return $total
 }

@@ -43,3 +43,20 @@ CLOCK_BOUNDS := \
 clock-report: $(CLOCK_REPORT_ODB)
 	$(call run,clock_report,$(CLOCK_SPEF_ENV) CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_FILE=$(CLOCK_REPORT_FILE) $(OPENROAD) flow/clock_report.tcl)
 	python3 flow/clock_report.py $(CLOCK_REPORT_FILE) --parasitics $(CLOCK_PARASITICS) $(CLOCK_BOUNDS) | tee $(REPORTS)/clock_check.txt
+
+# ----------------------------------------------------------------------------
+# Cell census
+# ----------------------------------------------------------------------------
+
+# Reads any stage's database as it stands, so it has no prerequisite that
+# would build one
+CENSUS_ODB ?= $(BUILD_DIR)/final.odb
+
+.PHONY: clock-cells
+
+clock-cells:
+	@test -s $(CENSUS_ODB) || { echo "no database $(CENSUS_ODB)"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	CLOCK_CELLS_ODB=$(CENSUS_ODB) CLOCK_CELLS_OUT=$(REPORTS)/clock_cells.rpt $(OPENROAD) flow/clock_cells.tcl > $(LOGS)/clock_cells.log
+	HOLD_CELLS_ODB=$(CENSUS_ODB) HOLD_CELLS_OUT=$(REPORTS)/hold_cells.rpt $(OPENROAD) flow/hold_cells.tcl > $(LOGS)/hold_cells.log
+	@cat $(REPORTS)/clock_cells.rpt $(REPORTS)/hold_cells.rpt

@@ -30,10 +30,14 @@ foreach master $sram_masters {
 
 # Sign-off extracts the slow corner with maximum and the fast corner with
 # minimum RC, about 11% either side of the platform's nominal wire values.
+# Clock nets route on the upper layers, whose resistance is well below the
+# platform's clock wire value. With 0.4 of it, placement estimates of R14's
+# routed clock arrivals came within 0.05 ns of its extraction on average.
+set clock_wire_r_scale 0.4
 source $platform_dir/setRC.tcl
 foreach {corner scale} {slow 1.11 fast 0.89} {
     set_wire_rc -corner $corner -signal -resistance [expr {2.07259e-3 * $scale}] -capacitance [expr {1.73072e-4 * $scale}]
-    set_wire_rc -corner $corner -clock  -resistance [expr {2.48603e-3 * $scale}] -capacitance [expr {1.44812e-4 * $scale}]
+    set_wire_rc -corner $corner -clock  -resistance [expr {2.48603e-3 * $scale * $clock_wire_r_scale}] -capacitance [expr {1.44812e-4 * $scale}]
 }
 
 set_dont_use $dont_use_cells
@@ -90,6 +94,17 @@ if {$step eq "tree"} {
     puts "clock gates moved to their registers: $gates_moved"
 
     # ------------------------------------------------------------------------
+    # Trees below the clock gates
+    # ------------------------------------------------------------------------
+
+    # Leaf clusters of up to 45 fF get a buf_4 and larger ones a buf_8; the
+    # levels above the leaves drive long wires and take buf_8. Groups split
+    # at gaps over 100 um, which a branch across an SRAM leaves: one such
+    # net of the accumulator crossed u_acc3 and overflowed global routing.
+    source $flow_dir/clock_gate_trees.tcl
+    build_gate_trees $max_clock_fanout {45.0 sg13g2_buf_4} sg13g2_buf_8 100.0
+
+    # ------------------------------------------------------------------------
     # Tree
     # ------------------------------------------------------------------------
 
@@ -101,6 +116,7 @@ if {$step eq "tree"} {
     # 400 um took the latest register from 3.43 to 2.93 ns at the slow
     # corner in trials on R9's placement.
     clock_tree_synthesis \
+        -clk_nets {clk ring_clk} \
         -root_buf sg13g2_buf_8 \
         -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
         -sink_clustering_enable \
@@ -112,6 +128,30 @@ if {$step eq "tree"} {
         -apply_ndr none \
         -dont_use_dummy_load \
         -repair_clock_nets
+
+    # ------------------------------------------------------------------------
+    # Tree builder's delay buffers out
+    # ------------------------------------------------------------------------
+
+    # The tree builder delays the free-running registers to its estimate of
+    # the gated branches, and put them 0.3 ns after every gated register in
+    # the trials. They come out here, and the balance below pads the
+    # registers that are then early.
+    set delay_buffers 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr delay_buffers
+    }
+    puts "tree builder delay buffers removed: $delay_buffers"
 
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -644,15 +684,99 @@ if {$step eq "tree"} {
     # Balance
     # ------------------------------------------------------------------------
 
-    # The tree builder balances each gate as one sink, and its estimate of a
-    # gated subtree was up to 0.5 ns off, so registers spread over 1.35 ns
-    # at the slow corner in the trials. Early branches are padded into a
-    # window below the latest register, behind their gate where they can be.
-    # A window of 0.3 ns leaves 0.2 ns of the 0.5 ns skew bound to routing.
-    set clock_window 0.30
+    # Gated branches differ by their depth below the gate, so registers
+    # spread over 1.2 ns at the slow corner before this step. Early branches
+    # are padded into a window below its top, behind their gate where they
+    # can be. With clock wires estimated within 0.05 ns of their
+    # extraction, a window of 0.4 ns leaves 0.1 ns of the 0.5 ns skew bound
+    # to routing, and took 110 pad cells fewer than one of 0.3 ns.
+    set clock_window 0.40
+
+    # The window's top leaves out the latest 1% of the registers, whose leaf
+    # drivers are sized up instead. Set by the latest register, it lay
+    # 0.13 ns above the 99th percentile in the trials, and every branch
+    # below was padded up to it.
+    set clock_late_share 0.01
     source $flow_dir/clock_balance.tcl
     unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-    balance_clock clk clk $clock_window
+
+    # A gate whose registers come after the window's top is moved to an
+    # ungated net of the same clock that arrives that much earlier, the
+    # nearest one with room. The accumulator's product gates, whose
+    # registers spread round the SRAM stack, came up to 0.165 ns late.
+    proc gate_registers {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[tree_cell $inst] && [[$iterm getMTerm] getName] eq "A"} {
+                set found [concat $found [gate_registers [tree_output $inst]]]
+            } elseif {![tree_cell $inst]} {
+                lappend found $iterm
+            }
+        }
+        return $found
+    }
+
+    proc advance_late_gates {clock window share} {
+        global block max_clock_fanout
+        set arrivals [sink_arrivals $clock]
+        set top [window_top $arrivals $share]
+        set advanced 0
+        foreach gate [$block getInsts] {
+            if {![gate_cell $gate]} continue
+            set latest -1e9
+            set earliest 1e9
+            foreach iterm [gate_registers [tree_output $gate]] {
+                if {![dict exists $arrivals $iterm]} continue
+                set time [dict get $arrivals $iterm]
+                set latest   [expr {max($latest, $time)}]
+                set earliest [expr {min($earliest, $time)}]
+            }
+            if {$latest <= $top + 0.02} continue
+            set late      [expr {min($latest - $top, $earliest - ($top - $window)) * 1e-9}]
+            if {$late <= 0.02e-9} continue
+            set clock_pin [$gate findITerm CLK]
+            set current   [$clock_pin getNet]
+            set root      [clock_head $current]
+            set target    [expr {[net_arrival $current] - $late}]
+            lassign [$gate getLocation] gx gy
+            set best ""
+            set best_dist 0
+            foreach net [$block getNets] {
+                if {[$net getSigType] ne "CLOCK" || $net eq $current} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+                if {[llength [$net getITerms]] - 1 >= $max_clock_fanout} continue
+                if {[clock_head $net] ne $root} continue
+                set arrival [net_arrival $net]
+                if {$arrival eq "" || abs($arrival - $target) > 0.05e-9} continue
+                lassign [[$driver getInst] getLocation] x y
+                set dist [expr {abs($x - $gx) + abs($y - $gy)}]
+                if {$best eq "" || $dist < $best_dist} {
+                    set best $net
+                    set best_dist $dist
+                }
+            }
+            if {$best eq ""} {
+                puts [format "late gate %s: %.3f ns late, no trunk net near %.3f ns" [$gate getName] \
+                    [expr {$late * 1e9}] [expr {$target * 1e9}]]
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $best
+            incr advanced
+            puts [format "late gate %s: %.3f ns late, onto %s, %.1f um away" [$gate getName] \
+                [expr {$late * 1e9}] [$best getName] [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
+        }
+        estimate_parasitics -placement
+        return $advanced
+    }
+
+    size_leaves clk $clock_window $clock_late_share 0.17
+    puts "late gates advanced: [advance_late_gates clk $clock_window $clock_late_share]"
+    balance_clock clk clk $clock_window $clock_late_share
     set_dont_use $dont_use_cells
 
     port_register_report $report_dir/cts_port_registers.rpt

@@ -28,17 +28,39 @@ puts "clock balance pass $eco_clock_pass on [file tail $eco_input_odb]"
 source [file join $flow_dir eco_begin.tcl]
 source [file join $flow_dir clock_balance.tcl]
 
-# The tree step balances the registers on estimated wires, into 2.89 to
-# 3.25 ns at the slow corner in R10. Extracted, they spanned 2.38 to
-# 3.21 ns: most branches came out 0.4 to 0.55 ns faster, and a few with
-# long leaf wires behind weak pad cells hardly faster at all. Here the
+# The tree step balances the registers on estimated wires. Extracted, a
+# few branches come out early or late (in R10 most came out 0.4 to 0.55 ns
+# faster, before the clock wires had their own resistance). Here the
 # branches are moved into a window on the extracted arrivals, late ones by
 # taking out the delay and pad cells above them, early ones by pad cells
-# as in the tree step. Times are the slow corner's, midway between early
-# and late arrival, as the clock report reads them.
-set window_top    2.90
-set window_bottom 2.53
+# as in the tree step. The window is the 0.37 ns that holds the most
+# registers. Times are the slow corner's, midway between early and late
+# arrival, as the clock report reads them.
+set window_width  0.37
 set pad_threshold 0.03
+
+set times {}
+dict for {iterm time} [sink_arrivals clk] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend times $time
+    }
+}
+set times [lsort -real $times]
+set best  0
+set first 0
+set last  0
+for {set i 0} {$i < [llength $times]} {incr i} {
+    while {$last + 1 < [llength $times] && [lindex $times [expr {$last + 1}]] <= [lindex $times $i] + $window_width} {
+        incr last
+    }
+    if {$last - $i + 1 > $best} {
+        set best  [expr {$last - $i + 1}]
+        set first $i
+    }
+}
+set window_bottom [lindex $times $first]
+set window_top    [expr {$window_bottom + $window_width}]
+puts [format "window %.3f to %.3f ns holds %d of %d registers" $window_bottom $window_top $best [llength $times]]
 
 # ----------------------------------------------------------------------------
 # Weak drivers of late leaves

@@ -14,7 +14,7 @@ groute: $(BUILD_DIR)/8_groute.odb $(REPORTS)/groute.png
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/cts: $(CTS_INPUT) FORCE
-	$(call stamp,$(CTS_INPUT) flow/cts.tcl flow/clock_balance.tcl $(SDC) $(CONFIG))
+	$(call stamp,$(CTS_INPUT) flow/cts.tcl flow/clock_gate_trees.tcl flow/clock_balance.tcl $(SDC) $(CONFIG))
 
 # The tree and the repair run in separate sessions, because the SDC must be
 # read again after the tree and a second read_sdc crashes OpenROAD.

@@ -46,6 +46,9 @@ T2     scratch      timing       +0.416    0         +0.0651 .         .      . 
 R13    69a01da      rebuild      +0.142    0         +0.0206 0         .      2,546,487       route_r13.rst
 R14    f952c20      sign-off     +0.416    0         +0.0651 0         0      2,547,300       route_r14.rst
 R15    65124e2      rebuild      +0.416    0         +0.0651 0         .      2,547,300       route_r15.rst
+K1     scratch      power        .         .         .       .         .      .               clock_k1.rst
+K2     scratch      tree         .         .         .       .         .      .               clock_k2.rst
+K3     scratch      groute       .         .         .       .         .      .               clock_k3.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -93,4 +96,10 @@ which passed when run again on the same input; its second release run
 passed (record route_r14.rst).
 R15 is make signoff in a fresh clone of commit 65124e2 with no build folder:
 every database equals R14's byte for byte, so its figures are R14's.
+K1 measured R14's build for the power recovery that leads to release 1.1:
+clock cells by place and origin, hold cells by stage, clock and hold
+correlation with extraction, and power at global route. K2 are trials of
+the clock tree step alone on R14's stitched database, judged by cell count
+and the spread of register arrivals; K3 took trial K2h through the clock
+tree step and into global route.
 A dot means that the run gives no such figure.

@@ -63,8 +63,41 @@ second release run. The check gave two verdicts on one input and the cause
 was not found; this is listed below. Nothing is listed in
 `signoff/pending`.
 
+Release 1.1, which recovers clock and hold power without touching
+function, outline or pins, is under way and not reached. Its targets are
+a clock group of at most 17.0 mW sustained and 4.0 mW at idle, at most
+2,200 tree buffers and delay cells, at most 100 hold cells from the routed
+eco stages, at most 84.0 mW of sustained standard-cell power, and R14's
+margins kept. The flow on this commit already builds the new clock tree
+below: `make signoff` from it builds a design that has not been routed,
+so none of its figures are in the table, which keeps R14's. Run K1
+(`runs/clock_k1.rst`) measured where R14's power goes: the clock group is
+23.745 of 91.708 mW sustained and 5.841 of 12.585 mW at idle, its 3,454
+clk tree cells are 2,432 tree builder buffers below the clock gates (where
+the fanout limit needs 1,426), 702 balance pads and 134 delay buffers of
+the tree builder, and the trunk alone takes 3.0 mW at idle. The routed
+eco stages added 457 of R14's 1,387 hold cells. The tree step now builds
+its own clustered trees below the gates, takes the tree builder's delay
+buffers out, estimates clock wires with 0.4 of the platform's resistance
+(within 0.05 ns of R14's extracted arrivals, against 0.28 ns before),
+sizes leaf buffers by arrival and pads early branches below their gates.
+At the tree step this gives 2,088 clk tree cells, 83 of them in the trunk,
+against R14's 3,276 and 292 (trials K2, `runs/clock_k2.rst`). Run K3
+(`runs/clock_k3.rst`) took an earlier trial of it into global route.
+
 What stays open:
 
+- Release 1.1: no routed run of the new tree yet, so none of its power,
+  clock, hold and timing targets is measured on a final netlist. The
+  global route of K3 spent over an hour in hold repair, against 14 minutes
+  for R14, and the cause is not found (record `runs/clock_k3.rst`).
+- Logic power: an area mapping of the units with setup slack to spare
+  (u_recohere, u_corner_turn, u_moments but its magnitude stage,
+  u_accumulator and the small units) gave 82,211 synthesized cells
+  against 91,062 and 1.0 mW less placed sustained power, with the placed
+  setup margin kept, in a trial that is not merged: sized from its area,
+  the floorplan shrank, and the outline must stay release 1.0's (record
+  `runs/clock_k3.rst`, section 4).
 - The rtl check of sign-off failed once on R14 and passed twice on the
   same input (record `runs/route_r14.rst`); a release verdict on this
   design rests on a run in which it passes.
@@ -181,6 +214,7 @@ the placed database and the floorplan check.
 | `make scan-shift-final` | flushes a pattern through every chain of the final netlist |
 | `make reset-x` | four-state simulation of the RTL and the final netlist after reset |
 | `make clock-report` | clock skew, insertion delay, SRAM offsets and utilization of the final design |
+| `make clock-cells` | clock tree cells by master, place and origin, and hold cells, of `CENSUS_ODB` (the final database by default) |
 | `make power-final` | power of the final netlist with its SPEF, from the idle, half-load and sustained runs |
 | `make views` | every hand-off view into `build/kokomo_spp/views`: GDS, netlists with and without physical-only cells, SPEF, SDC by mode, LEF abstract, slow and fast Liberty, and the three power reports |
 | `make views-timing` | the same without the power runs |
