@@ -6,57 +6,106 @@
 Run K3: new clock tree into global route, logic power trial
 ===========================================================
 
-1. Run
-======
+1. Runs
+=======
 
-K3 is ``make gds`` in a copy of the repository with the flow of trial K2h
-(``runs/clock_k2.rst``), on a build folder that holds R14's databases up
-to the stitched one, their stamps rewritten for the copy's paths, so that
-make began at the clock tree step. OpenROAD ran at its 8 threads from
+K3a is ``make gds`` in a copy of the repository with the flow of trial
+K2h (``runs/clock_k2.rst``), on a build folder that holds R14's databases
+up to the stitched one, their stamps rewritten for the copy's paths, so
+that make began at the clock tree step. OpenROAD ran at its 8 threads from
 10:29 UTC on 25 December, beside other trials. K2h differs from the flow
-that this record lands with by the window's top (the latest register, not
-the 99th percentile) and by the late gates, which it did not move.
+of commit ``a871b71`` by the window's top (the latest register, not the
+99th percentile) and by the late gates, which it did not move.
+
+K3b is the flow of ``a871b71`` (trial K2j) through the clock tree step and
+global route. Its tree and repair steps ran by mistake into R14's own
+build folder, started by a census target that still had the final
+database as its prerequisite; its two databases were moved to a scratch
+folder at once and R14's copies from R15 put back, and the census target
+now reads whatever database it is given and builds none. Global route ran
+in the scratch folder from a copy of the flow, and the project's power
+script on its database with global-route parasitics.
 
 2. Clock tree step
 ==================
 
-The tree step took 763 s and the repair step 203 s. The following table
-compares them with R14's (R15's logs, equal to R14's build).
+The following table compares the tree and repair steps with R14's (R15's
+logs and databases, equal to R14's).
 
-==============================  ==========  ==========
-Figure                          R14         K3
-==============================  ==========  ==========
-clk tree cells                  3,276       2,353
-below the gates                 2,882       2,173
-trunk                           292         97
-balance pads                    548         555
-setup, slow (ns)                +0.405      +0.428
-hold, fast (ns)                 -0.003      +0.010
-hold cells inserted             391         359
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========
+Figure                          R14         K3a         K3b
+==============================  ==========  ==========  ==========
+clk tree cells                  3,276       2,353       2,088
+below the gates                 2,882       2,173       .
+trunk                           292         97          83
+balance pads                    548         555         290
+setup, slow (ns)                +0.405      +0.428      +0.551
+hold, fast (ns)                 -0.003      +0.010      +0.025
+hold cells inserted             391         359         395
+==============================  ==========  ==========  ==========
 
-The same tree step with the flow of K2j, run by mistake into R14's own
-build folder by a census target that still had the final database as its
-prerequisite, gave +0.551 ns setup at the slow corner and +0.025 ns hold at
-the fast one after repair; its databases were moved to a scratch folder
-and R14's copies from R15 put back. The census target now reads whatever
-database it is given and builds none.
+The tree step took 763 s in K3a.
 
 3. Global route
 ===============
 
-Global routing overflowed nowhere (25.0% of the resources used, R14
-25.1%). Before repair, setup read -0.177 ns at the slow corner (R14
--0.007 ns) and fast hold -0.072 ns with 312 endpoints under the 0.08 ns
-margin (R14 -0.159 ns and 499 endpoints). Setup repair reached +0.054 ns
-(R14 +0.102 ns). Hold repair then ran over an hour, legalizing after every
-few cells: after 21 rounds of detailed placement it had added about 80
-cells, where R14's added 511 in 5 rounds and 14 minutes for the whole
-stage. The cause is not found. Trial K2d's global route (the same hold
-repair on a tree 0.5 ns wide) had shown the same pattern, 21 rounds for
-7 cells, before it failed on congestion.
+Neither run overflowed in global routing (25.0% of the resources used,
+R14 25.1%). The following table gives the figures before and after the
+stage's repairs.
 
-4. Logic power trial
+==============================  ==========  ==========  ==========
+Figure                          R14         K3a         K3b
+==============================  ==========  ==========  ==========
+setup before repair (ns)        -0.007      -0.177      -0.091
+fast hold before repair (ns)    -0.088      -0.072      -0.003
+endpoints under 0.08 ns hold    499         312         235
+setup after repair (ns)         +0.102      +0.054      +0.112
+fast hold after repair (ns)     +0.068      .           +0.068
+hold cells in the database      930         .           626
+of them ahead of SRAM pins      29          .           30
+clk tree cells                  3,276       .           2,088
+==============================  ==========  ==========  ==========
+
+K3a's hold repair ran over an hour, legalizing after every few cells:
+after 24 rounds of detailed placement it had added about 80 cells, where
+R14's added 511 in 5 rounds (1,105 s for the whole stage in R15). K3b's
+took 10 rounds and left +0.068 ns (RSZ-0064, within the 0.08 ns margin
+but above zero), as R14's did. The cause of K3a's slow repair is not
+found; trial K2d's global route had shown the same pattern before it
+failed on congestion.
+
+4. Power at global route
+========================
+
+The project's power script ran on K3b's global-route database with
+global-route parasitics, as it had on R14's (run K1); all three bench runs
+passed and the script read POWER PASS. The following table gives both, in
+mW. The clock group's split by place comes from OpenSTA's per-instance
+power of the clock cells with the same activity files.
+
+==============================  ==========  ==========  ==========  ==========
+Figure (mW)                     R14 sust.   K3b sust.   R14 idle    K3b idle
+==============================  ==========  ==========  ==========  ==========
+sequential                      41.577      41.403      2.753       2.747
+combinational                   27.547      27.433      2.808       2.796
+clock group                     24.289      14.322      5.993       3.132
+of it the trunk                 3.206       1.528       3.206       1.528
+of it free-running leaves       1.014       0.562       1.014       0.562
+of it below the gates           19.317      11.597      1.435       0.709
+of it the clock gates           0.749       0.635       0.335       0.333
+standard cells                  93.413      83.158      11.554      8.675
+clock network                   43.264      33.112      7.214       4.346
+==============================  ==========  ==========  ==========  ==========
+
+At half load K3b reads 45.365 mW (R14 51.801) with a clock group of 8.638
+mW (14.921). Idle is 10.4% and half load 54.6% of sustained (R14 12.4% and
+55.5% at this stage), and 99.4% of the flops sit behind clock gates. The
+clock group's internal power fell from 12.539 to 5.855 mW and its switching
+power from 11.748 to 8.466 mW. These are global-route estimates; R14's
+final figures lay 1.8% under its global-route ones, and the routed stages
+still add cells.
+
+5. Logic power trial
 ====================
 
 Synthesis mapped every unit for delay in R14. A trial on a branch mapped

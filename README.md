@@ -82,22 +82,32 @@ buffers out, estimates clock wires with 0.4 of the platform's resistance
 (within 0.05 ns of R14's extracted arrivals, against 0.28 ns before),
 sizes leaf buffers by arrival and pads early branches below their gates.
 At the tree step this gives 2,088 clk tree cells, 83 of them in the trunk,
-against R14's 3,276 and 292 (trials K2, `runs/clock_k2.rst`). Run K3
-(`runs/clock_k3.rst`) took an earlier trial of it into global route.
+against R14's 3,276 and 292 (trials K2, `runs/clock_k2.rst`). Run K3b
+(`runs/clock_k3.rst`) took this commit's flow through global route, with
+0 overflow, setup +0.112 ns at the slow corner and hold +0.068 ns at the
+fast one (R14 +0.102 and +0.068 ns there) and 626 hold cells (R14 930).
+The project's power script on that database, with global-route
+parasitics, read 83.158 mW sustained, 45.365 mW at half load and 8.675 mW
+at idle, against R14's 93.413, 51.801 and 11.554 mW on its own
+global-route database; the clock group read 14.322 mW sustained and
+3.132 mW at idle (R14 24.289 and 5.993 mW). These are estimates before
+routing, not the targets' final-netlist figures.
 
 What stays open:
 
 - Release 1.1: no routed run of the new tree yet, so none of its power,
-  clock, hold and timing targets is measured on a final netlist. The
-  global route of K3 spent over an hour in hold repair, against 14 minutes
-  for R14, and the cause is not found (record `runs/clock_k3.rst`).
+  clock, hold and timing targets is measured on a final netlist, and the
+  routed eco's hold cells (at most 100) are not yet addressed. The global
+  route of an earlier trial (K3a) spent over an hour in hold repair,
+  against 14 minutes for R14, and the cause is not found; this commit's
+  flow took 10 rounds there (record `runs/clock_k3.rst`).
 - Logic power: an area mapping of the units with setup slack to spare
   (u_recohere, u_corner_turn, u_moments but its magnitude stage,
   u_accumulator and the small units) gave 82,211 synthesized cells
   against 91,062 and 1.0 mW less placed sustained power, with the placed
   setup margin kept, in a trial that is not merged: sized from its area,
   the floorplan shrank, and the outline must stay release 1.0's (record
-  `runs/clock_k3.rst`, section 4).
+  `runs/clock_k3.rst`, section 5).
 - The rtl check of sign-off failed once on R14 and passed twice on the
   same input (record `runs/route_r14.rst`); a release verdict on this
   design rests on a run in which it passes.
