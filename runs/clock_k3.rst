@@ -60,19 +60,19 @@ setup before repair (ns)        -0.007      -0.177      -0.091
 fast hold before repair (ns)    -0.088      -0.072      -0.003
 endpoints under 0.08 ns hold    499         312         235
 setup after repair (ns)         +0.102      +0.054      +0.112
-fast hold after repair (ns)     +0.068      .           +0.068
-hold cells in the database      930         .           626
-of them ahead of SRAM pins      29          .           30
-clk tree cells                  3,276       .           2,088
+fast hold after repair (ns)     +0.068      -0.022      +0.068
+hold cells in the database      930         636         626
+of them ahead of SRAM pins      29          32          30
+clk tree cells                  3,276       2,353       2,088
 ==============================  ==========  ==========  ==========
 
-K3a's hold repair ran over an hour, legalizing after every few cells:
-after 24 rounds of detailed placement it had added about 80 cells, where
-R14's added 511 in 5 rounds (1,105 s for the whole stage in R15). K3b's
-took 10 rounds and left +0.068 ns (RSZ-0064, within the 0.08 ns margin
-but above zero), as R14's did. The cause of K3a's slow repair is not
-found; trial K2d's global route had shown the same pattern before it
-failed on congestion.
+K3a's hold repair legalized after every few cells: it took 30 rounds of
+detailed placement, gave up with RSZ-0064 at -0.022 ns (TNS -0.035 ns),
+and the stage took 6,595 s, where R14's repair added 511 cells in 5
+rounds and the stage took 1,105 s in R15. K3b's took 10 rounds and left
++0.068 ns (RSZ-0064, within the 0.08 ns margin but above zero), as R14's
+did. The cause of K3a's slow repair is not found; trial K2d's global
+route had shown the same pattern before it failed on congestion.
 
 4. Power at global route
 ========================

@@ -48,7 +48,7 @@ R14    f952c20      sign-off     +0.416    0         +0.0651 0         0      2,
 R15    65124e2      rebuild      +0.416    0         +0.0651 0         .      2,547,300       route_r15.rst
 K1     scratch      power        .         .         .       .         .      .               clock_k1.rst
 K2     scratch      tree         .         .         .       .         .      .               clock_k2.rst
-K3a    scratch      groute       +0.054    .         .       0         .      .               clock_k3.rst
+K3a    scratch      groute       +0.055    0         -0.022  0         .      .               clock_k3.rst
 K3b    a871b71      groute       +0.112    0         +0.068  0         .      .               clock_k3.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
@@ -102,7 +102,7 @@ clock cells by place and origin, hold cells by stage, clock and hold
 correlation with extraction, and power at global route. K2 are trials of
 the clock tree step alone on R14's stitched database, judged by cell count
 and the spread of register arrivals. K3a took trial K2h through the
-clock tree step into global route, where its hold repair had not ended
-after an hour; K3b took the flow of a871b71 through global route, and its
-hold figure is the fast corner's after the stage's repair.
+clock tree step into global route, whose hold repair took most of 6,595 s
+and ended short; K3b took the flow of a871b71 through global route. Their
+hold figures are the fast corner's after the stage's repair.
 A dot means that the run gives no such figure.

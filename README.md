@@ -98,9 +98,10 @@ What stays open:
 - Release 1.1: no routed run of the new tree yet, so none of its power,
   clock, hold and timing targets is measured on a final netlist, and the
   routed eco's hold cells (at most 100) are not yet addressed. The global
-  route of an earlier trial (K3a) spent over an hour in hold repair,
-  against 14 minutes for R14, and the cause is not found; this commit's
-  flow took 10 rounds there (record `runs/clock_k3.rst`).
+  route of an earlier trial (K3a) took 6,595 s, most of it in a hold
+  repair that ended at -0.022 ns, against 1,105 s for R14 in R15, and the
+  cause is not found; this commit's flow repaired hold there to +0.068 ns
+  in 10 rounds (record `runs/clock_k3.rst`).
 - Logic power: an area mapping of the units with setup slack to spare
   (u_recohere, u_corner_turn, u_moments but its magnitude stage,
   u_accumulator and the small units) gave 82,211 synthesized cells
