@@ -141,3 +141,12 @@ trial is not merged: the floorplan sizes the core from the cell area, so
 the outline shrank to 2653.44 by 1678.32 um, and release 1.1 keeps release
 1.0's outline, which needs a floorplan from the frozen outline and a
 floorplan check that holds it. Nothing of it was routed.
+
+A second trial sized logic down after global route:
+``repair_timing -recover_power 100 -setup_margin 0.3`` on K3b's
+global-route database, both corners loaded, resized 2,210 instances.
+With K3b's sustained activity file, combinational power fell from 27.433
+to 27.111 mW and the standard cells from 83.158 to 82.811 mW, while setup
+at the slow corner fell from +0.112 to +0.057 ns and hold at the fast
+corner from +0.068 to +0.040 ns. The gain did not pay for the margin, and
+the step is not in the flow.
