@@ -66,6 +66,23 @@ of them ahead of SRAM pins      29          32          30
 clk tree cells                  3,276       2,353       2,088
 ==============================  ==========  ==========  ==========
 
+With global-route parasitics the clk registers arrive as follows (slow
+corner, ns; the same reading of R14's global-route database beside it).
+The eco_clock passes after routing took R14 from 0.812 ns of flop skew
+here to 0.407 ns at the final database.
+
+==============================  ==========  ==========
+Figure                          R14         K3b
+==============================  ==========  ==========
+earliest register               2.356       1.934
+1st and 99th percentile         2.452       1.953
+                                2.958       2.326
+latest register                 3.168       2.435
+flop skew, slow                 0.812       0.501
+flop skew, fast                 0.356       0.250
+SRAM clock pins                 2.252-2.637 1.766-1.922
+==============================  ==========  ==========
+
 K3a's hold repair legalized after every few cells: it took 30 rounds of
 detailed placement, gave up with RSZ-0064 at -0.022 ns (TNS -0.035 ns),
 and the stage took 6,595 s, where R14's repair added 511 cells in 5
