@@ -91,6 +91,11 @@ rounds and the stage took 1,105 s in R15. K3b's took 10 rounds and left
 did. The cause of K3a's slow repair is not found; trial K2d's global
 route had shown the same pattern before it failed on congestion.
 
+K3a went on into detailed routing, whose first pass ended with no
+violation after three optimization iterations and the guide-tile pass
+(R14: four). It was stopped in the antenna rounds that follow, at the end
+of the session; nothing of it was extracted.
+
 4. Power at global route
 ========================
 
