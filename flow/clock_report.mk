@@ -7,7 +7,7 @@ CLOCK_REPORT_FILE ?= $(REPORTS)/clock_report.rpt
 CLOCK_PARASITICS  ?= spef
 
 # The final stage extracts with the kit's one nominal model, so both corners
-# read the same file.
+# read the same file, each with sign-off's capacitance scale.
 CLOCK_REPORT_SPEF ?= $(BUILD_DIR)/final.spef
 CLOCK_SPEF_ENV    := $(if $(filter spef,$(CLOCK_PARASITICS)),CLOCK_REPORT_SPEF_SLOW=$(CLOCK_REPORT_SPEF) CLOCK_REPORT_SPEF_FAST=$(CLOCK_REPORT_SPEF))
 

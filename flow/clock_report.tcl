@@ -54,8 +54,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 if {$spef_found == 2} {
-    read_spef -corner slow $spef_slow
-    read_spef -corner fast $spef_fast
+    # Each corner's file is nominal, and is read with sign-off's
+    # capacitance scale for that corner (flow/corner_spef.tcl).
+    source [file join $flow_dir corner_spef.tcl]
+    read_corner_spefs $spef_slow slow
+    read_corner_spefs $spef_fast fast
     set parasitics spef
 } else {
     source $platform_dir/setRC.tcl

@@ -13,10 +13,12 @@ source [file join $flow_dir eco_begin.tcl]
 # Electrical and setup repair
 # ----------------------------------------------------------------------------
 
-# The eco stage times both corners on the one nominal extraction, where
-# sign-off puts 12% more capacitance on the slow corner: R2 left an SRAM
-# A_DIN at 0.70 ns (limit 0.595) and two A_DOUT nets at 66 fF (limit 64).
-# The margins here cover that.
+# Until 1.1 the eco stage timed both corners on the one nominal extraction,
+# where sign-off puts 12% more capacitance on the slow corner: R2 left an
+# SRAM A_DIN at 0.70 ns (limit 0.595) and two A_DOUT nets at 66 fF (limit
+# 64). The corners now read sign-off's scale (flow/corner_spef.tcl); the
+# slew and capacitance margins stay, for the new buffers' nets, which are
+# estimated here and routed after.
 set eco_slew_margin  20
 set eco_cap_margin   30
 set eco_setup_margin 0.05
@@ -36,10 +38,13 @@ unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 
-# Hold with scan_en free, as in the earlier stages. The margin covers the
-# fast corner's 12% less capacitance at sign-off, where R2 missed hold by
-# 1.5 ps with 0.05 ns here.
-set eco_hold_margin 0.08
+# Hold with scan_en free, as in the earlier stages. Until 1.1 the margin was
+# 0.08 ns, to cover the fast corner's 12% less capacitance at sign-off
+# (R2 missed hold by 1.5 ps with 0.05 ns on the nominal extraction). With
+# sign-off's scale read here, the margin is the goal of 0.05 ns and 10 ps
+# for the new cells' wires and the sizing of eco_setup, whose own hold
+# top-up then reads the extracted result.
+set eco_hold_margin 0.06
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations

@@ -51,9 +51,10 @@ proc timing_summary {file} {
 # ----------------------------------------------------------------------------
 
 # Extraction runs in a session of its own (flow/extract.tcl), since it
-# reorders the wire encodings that the detailed router reads later.
-read_spef -corner slow $eco_input_spef
-read_spef -corner fast $eco_input_spef
+# reorders the wire encodings that the detailed router reads later. Each
+# corner reads it with sign-off's capacitance scale (flow/corner_spef.tcl).
+source [file join $flow_dir corner_spef.tcl]
+read_corner_spefs $eco_input_spef
 
 timing_summary $report_dir/${eco_name}_timing_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_name}_electrical_before.rpt

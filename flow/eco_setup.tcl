@@ -24,12 +24,14 @@ source [file join $flow_dir eco_begin.tcl]
 # setup_target, the delay cells on its worst path become sg13g2_buf_4 (same
 # row, narrower, so no cell moves), the slowest first, while the worst hold
 # slack through the cell stays at hold_guard or more with scan_en free (both
-# modes). A swap that breaks the guard is undone. The targets allow for
-# sign-off's 12% more capacitance at the slow corner and 12% less at the
-# fast one, which this session's nominal extraction does not show (R8 read
-# -0.855 ns here for sign-off's -1.049).
-set setup_target 0.30
-set hold_guard   0.10
+# modes). A swap that breaks the guard is undone. Until 1.1 this session
+# read the nominal extraction at both corners (R8 read -0.855 ns here for
+# sign-off's -1.049), and the targets were 0.30 and 0.10 ns. It now reads
+# sign-off's capacitance scale (flow/corner_spef.tcl), so the target is the
+# setup goal of 0.38 ns with 40 ps for rerouting, and the guard the hold
+# goal of 0.05 ns with 30 ps, since the swapped cell's wire is not re-read.
+set setup_target 0.42
+set hold_guard   0.08
 set swap_master  sg13g2_buf_4
 set delay_master_pattern {^sg13g2_dlygate4sd[123]_1$}
 
@@ -140,12 +142,15 @@ timing_summary $report_dir/eco_setup_timing_after_swaps.rpt
 # only, before its hold cells went in. Here the delay cells are held as
 # they are, and repair_timing sizes and buffers the rest of each path up to
 # setup_margin, so that the hold cells keep their delay. The margin is this
-# stage's, on the one nominal extraction: R12's third path read +0.687 ns
-# here and +0.341 ns at sign-off's slow corner, whose wires carry 12% more
-# capacitance (the data path took 4.6% longer there). On a copy of R12's
-# eco database, a margin of 0.65 ns (trial T1) left that path at +0.341 ns
-# at sign-off; 0.80 ns (trial T2) gave +0.416 ns, over R9's +0.382 ns.
-set setup_margin 0.80
+# stage's. On the one nominal extraction that this session read until 1.1,
+# R12's third path read +0.687 ns here and +0.341 ns at sign-off's slow
+# corner, whose wires carry 12% more capacitance (the data path took 4.6%
+# longer there). On a copy of R12's eco database, a margin of 0.65 ns
+# (trial T1) left that path at +0.341 ns at sign-off; 0.80 ns (trial T2)
+# gave +0.416 ns, over R9's +0.382 ns. With sign-off's scale read here the
+# margin is the setup goal of 0.38 ns and 0.12 ns for what repair_timing
+# leaves short of its margin and for the rerouting of the resized cells.
+set setup_margin 0.50
 set delay_insts {}
 foreach inst [$block getInsts] {
     if {[regexp $delay_master_pattern [[$inst getMaster] getName]]} {
@@ -162,12 +167,14 @@ timing_summary $report_dir/eco_setup_timing_after_sizing.rpt
 # Hold top-up on the extracted design
 # ----------------------------------------------------------------------------
 
-# The eco stage repairs hold to 0.08 ns on estimated wires; once its cells
-# are routed and extracted, R12 read +0.045 ns at the fast corner here and
-# sign-off +0.0206 ns (u_acc2 A_DIN[14]), 25 ps less. Each data pin under
-# hold_target, with scan_en free (both modes), gets a delay cell of its own
-# when its setup slack allows it, as in the eco stage.
-set hold_target 0.08
+# The eco stage repairs hold on estimated wires for its new cells; once
+# they are routed and extracted, R12 read +0.045 ns at the fast corner here
+# on the nominal extraction and sign-off +0.0206 ns (u_acc2 A_DIN[14]),
+# 25 ps less. Each data pin under hold_target, with scan_en free (both
+# modes), gets a delay cell of its own when its setup slack allows it, as
+# in the eco stage. With sign-off's scale read here (flow/corner_spef.tcl)
+# the target is the goal of 0.05 ns and 10 ps for the top-up cells' wires.
+set hold_target 0.06
 set hold_cells_master sg13g2_dlygate4sd1_1
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 unset_case_analysis [get_ports scan_en]

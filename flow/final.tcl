@@ -35,14 +35,14 @@ write_verilog $build_dir/final.v
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The kit's rules hold one nominal model, so both corners read the same
-# parasitics here. Sign-off extracts each corner with its own RC.
+# The kit's rules hold one nominal model; each corner reads it with
+# sign-off's capacitance scale (flow/corner_spef.tcl).
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 file delete $top.totCap
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+source [file join $flow_dir corner_spef.tcl]
+read_corner_spefs $build_dir/final.spef
 
 # ----------------------------------------------------------------------------
 # Timing at both corners

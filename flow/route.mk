@@ -66,7 +66,7 @@ $(BUILD_DIR)/9_route.spef: $(STAMPS)/extract
 # The eco runs in stages with an extraction after each: eco_edit adds clock
 # leaf and SRAM output buffers, eco_clock and eco_clock2 balance the clock
 # branches, and eco repairs on the extracted result.
-ECO_COMMON := flow/eco_begin.tcl flow/eco_end.tcl $(SDC) $(ROUTE_CONFIG)
+ECO_COMMON := flow/eco_begin.tcl flow/eco_end.tcl flow/corner_spef.tcl $(SDC) $(ROUTE_CONFIG)
 
 $(STAMPS)/eco_edit: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef FORCE
 	$(call stamp,$(BUILD_DIR)/9_route.odb $(BUILD_DIR)/9_route.spef flow/eco_edit.tcl $(ECO_COMMON))
@@ -128,7 +128,7 @@ $(BUILD_DIR)/9_eco_setup.odb: $(STAMPS)/eco_setup
 	$(call run,9_eco_setup,$(OPENROAD) flow/eco_setup.tcl)
 
 $(STAMPS)/final: $(BUILD_DIR)/9_eco_setup.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_eco_setup.odb flow/final.tcl $(SDC) $(ROUTE_CONFIG))
+	$(call stamp,$(BUILD_DIR)/9_eco_setup.odb flow/final.tcl flow/corner_spef.tcl $(SDC) $(ROUTE_CONFIG))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
 	$(call run,10_final,$(OPENROAD) flow/final.tcl)
