@@ -337,3 +337,134 @@ proc size_leaves {clock window share max_slew {rounds 3}} {
     }
     return $total
 }
+
+# ----------------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------------
+
+# Earliest and latest sink below a net and whether a macro is among them
+proc sink_range {net arrivals} {
+    set low  1e9
+    set high -1e9
+    set macro 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $arrivals $iterm]} {
+            if {[[$inst getMaster] isBlock]} {
+                set macro 1
+                continue
+            }
+            set time [dict get $arrivals $iterm]
+            set low  [expr {min($low, $time)}]
+            set high [expr {max($high, $time)}]
+            continue
+        }
+        if {![tree_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+        set child [tree_output $inst]
+        if {$child eq "NULL"} continue
+        lassign [sink_range $child $arrivals] child_low child_high child_macro
+        set low   [expr {min($low, $child_low)}]
+        set high  [expr {max($high, $child_high)}]
+        set macro [expr {$macro || $child_macro}]
+    }
+    return [list $low $high $macro]
+}
+
+proc latest_register {arrivals} {
+    set latest -1e9
+    dict for {iterm time} $arrivals {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set latest [expr {max($latest, $time)}]
+        }
+    }
+    return $latest
+}
+
+# A tree buffer that drives other tree cells, with every register below it
+# after top, is sized up one step. A round whose swaps leave the latest
+# register less than 5 ps earlier is undone and ends the step. Leaf
+# buffers are left to size_leaves.
+proc size_late_branches {clock top {rounds 3}} {
+    set step_up {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set arrivals [sink_arrivals $clock]
+    set latest [latest_register $arrivals]
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set cells {}
+        dict for {iterm time} $arrivals {
+            if {$time <= $top} continue
+            set net [$iterm getNet]
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                if {![tree_cell $inst]} break
+                dict set cells [$inst getName] $inst
+                set input [$inst findITerm A]
+                if {$input eq "NULL"} {
+                    set input [$inst findITerm CLK]
+                }
+                set net [$input getNet]
+            }
+        }
+        set swapped {}
+        dict for {name inst} $cells {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $step_up $master]} continue
+            set net [tree_output $inst]
+            set upper 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [tree_cell [$load getInst]]} {
+                    set upper 1
+                }
+            }
+            if {!$upper} continue
+            lassign [sink_range $net $arrivals] low high macro
+            if {$macro || $high < 0 || $low <= $top} continue
+            $inst swapMaster [[ord::get_db] findMaster [dict get $step_up $master]]
+            lappend swapped [list $inst $master]
+        }
+        if {[llength $swapped] == 0} break
+        set arrivals [sink_arrivals $clock]
+        set now [latest_register $arrivals]
+        if {$now > $latest - 0.005} {
+            foreach entry $swapped {
+                lassign $entry inst master
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+            puts [format "late branches of %s, round %d: %d buffers undone, latest register %.3f ns" \
+                      $clock $round [llength $swapped] $now]
+            break
+        }
+        puts [format "late branches of %s, round %d: %d buffers sized up, latest register %.3f to %.3f ns" \
+                  $clock $round [llength $swapped] $latest $now]
+        set latest $now
+        incr total [llength $swapped]
+    }
+    return $total
+}
+
+# The width-wide window that holds the most registers: {bottom count total}
+proc densest_window {arrivals width} {
+    set times {}
+    dict for {iterm time} $arrivals {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend times $time
+        }
+    }
+    set times [lsort -real $times]
+    set best  0
+    set first 0
+    set last  0
+    for {set i 0} {$i < [llength $times]} {incr i} {
+        while {$last + 1 < [llength $times] && [lindex $times [expr {$last + 1}]] <= [lindex $times $i] + $width} {
+            incr last
+        }
+        if {$last - $i + 1 > $best} {
+            set best  [expr {$last - $i + 1}]
+            set first $i
+        }
+    }
+    return [list [lindex $times $first] $best [llength $times]]
+}

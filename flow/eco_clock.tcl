@@ -39,28 +39,9 @@ source [file join $flow_dir clock_balance.tcl]
 set window_width  0.37
 set pad_threshold 0.03
 
-set times {}
-dict for {iterm time} [sink_arrivals clk] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-        lappend times $time
-    }
-}
-set times [lsort -real $times]
-set best  0
-set first 0
-set last  0
-for {set i 0} {$i < [llength $times]} {incr i} {
-    while {$last + 1 < [llength $times] && [lindex $times [expr {$last + 1}]] <= [lindex $times $i] + $window_width} {
-        incr last
-    }
-    if {$last - $i + 1 > $best} {
-        set best  [expr {$last - $i + 1}]
-        set first $i
-    }
-}
-set window_bottom [lindex $times $first]
-set window_top    [expr {$window_bottom + $window_width}]
-puts [format "window %.3f to %.3f ns holds %d of %d registers" $window_bottom $window_top $best [llength $times]]
+lassign [densest_window [sink_arrivals clk] $window_width] window_bottom best count
+set window_top [expr {$window_bottom + $window_width}]
+puts [format "window %.3f to %.3f ns holds %d of %d registers" $window_bottom $window_top $best $count]
 
 # ----------------------------------------------------------------------------
 # Weak drivers of late leaves
@@ -164,6 +145,18 @@ proc shift_below {net delta} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Strong drivers of late branches
+# ----------------------------------------------------------------------------
+
+# In run K4 the accumulator's product branches, two levels below their
+# gates, came out up to 0.28 ns over the window on extracted wires behind
+# sg13g2_buf_8 cells that drive 0.3 to 0.4 pF, where taking cells out could
+# not reach them. Their drivers are sized up (size_late_branches); the nets
+# keep their extracted wires, and the arrivals are timed again.
+puts "late branch drivers sized up: [size_late_branches clk $window_top]"
+set arrivals [sink_arrivals clk]
 
 # ----------------------------------------------------------------------------
 # Late branches
