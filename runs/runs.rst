@@ -50,6 +50,11 @@ K1     scratch      power        .         .         .       .         .      . 
 K2     scratch      tree         .         .         .       .         .      .               clock_k2.rst
 K3a    scratch      groute       +0.055    0         -0.022  0         .      .               clock_k3.rst
 K3b    a871b71      groute       +0.112    0         +0.068  0         .      .               clock_k3.rst
+K4     296d96a      sign-off     +0.529    0         +0.0609 0         0      2,498,723       clock_k4.rst
+L1     scratch      eco_clock    .         .         .       .         .      .               clock_k4.rst
+L2     scratch      correlation  .         .         .       .         .      .               clock_k4.rst
+L3     scratch      groute       .         .         .       .         .      .               clock_k4.rst
+L4     scratch      groute       .         .         .       .         .      .               clock_k4.rst
 =====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -105,4 +110,13 @@ and the spread of register arrivals. K3a took trial K2h through the
 clock tree step into global route, whose hold repair took most of 6,595 s
 and ended short; K3b took the flow of a871b71 through global route. Their
 hold figures are the fast corner's after the stage's repair.
+K4 took K3b's tree and global route through detailed routing (flow of
+a871b71) and the eco stages, views and sign-off of 296d96a, whose routed
+stages read sign-off's corner parasitics; its figures are sign-off's, and
+its area is OpenROAD's design area of the final database. L1 ran the
+eco_clock stage with late-branch sizing on a copy of K4's eco_edit
+database, L2 compared global-route parasitics with extracted layer values
+against K4's extraction, L3 took a tree step with late-branch sizing and
+L2's values into global route and was stopped in its hold repair, and L4
+sized late branches at global route and stopped on EST-0104.
 A dot means that the run gives no such figure.

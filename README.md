@@ -64,57 +64,68 @@ was not found; this is listed below. Nothing is listed in
 `signoff/pending`.
 
 Release 1.1, which recovers clock and hold power without touching
-function, outline or pins, is under way and not reached. Its targets are
-a clock group of at most 17.0 mW sustained and 4.0 mW at idle, at most
-2,200 tree buffers and delay cells, at most 100 hold cells from the routed
-eco stages, at most 84.0 mW of sustained standard-cell power, and R14's
-margins kept. The flow on this commit already builds the new clock tree
-below: `make signoff` from it builds a design that has not been routed,
-so none of its figures are in the table, which keeps R14's. Run K1
-(`runs/clock_k1.rst`) measured where R14's power goes: the clock group is
-23.745 of 91.708 mW sustained and 5.841 of 12.585 mW at idle, its 3,454
-clk tree cells are 2,432 tree builder buffers below the clock gates (where
-the fanout limit needs 1,426), 702 balance pads and 134 delay buffers of
-the tree builder, and the trunk alone takes 3.0 mW at idle. The routed
-eco stages added 457 of R14's 1,387 hold cells. The tree step now builds
-its own clustered trees below the gates, takes the tree builder's delay
-buffers out, estimates clock wires with 0.4 of the platform's resistance
-(within 0.05 ns of R14's extracted arrivals, against 0.28 ns before),
-sizes leaf buffers by arrival and pads early branches below their gates.
-At the tree step this gives 2,088 clk tree cells, 83 of them in the trunk,
-against R14's 3,276 and 292 (trials K2, `runs/clock_k2.rst`). Run K3b
-(`runs/clock_k3.rst`) took this commit's flow through global route, with
-0 overflow, setup +0.112 ns at the slow corner and hold +0.068 ns at the
-fast one (R14 +0.102 and +0.068 ns there) and 626 hold cells (R14 930).
-The project's power script on that database, with global-route
-parasitics, read 83.158 mW sustained, 45.365 mW at half load and 8.675 mW
-at idle, against R14's 93.413, 51.801 and 11.554 mW on its own
-global-route database; the clock group read 14.322 mW sustained and
-3.132 mW at idle (R14 24.289 and 5.993 mW). These are estimates before
-routing, not the targets' final-netlist figures.
+function, outline or pins, is under way and not reached. Run K4 (record
+`runs/clock_k4.rst`) took the new clock tree of commit `a871b71` through
+detailed routing and the eco stages of commit `296d96a` into a whole
+sign-off run, in a copy whose build folder began from R14's placement. The
+following table compares it with the release 1.1 targets. Figures come
+from K4's final database with its SPEF, read with sign-off's corner
+parasitics; sign-off's own run on it read SIGNOFF FAIL only on `rebuilt`,
+since release 1.0's Liberty views are still the committed ones.
+
+| Target | Limit | R14 | K4 |
+|---|---|---|---|
+| Sustained standard-cell power | at most 84.0 mW | 91.708 mW | 80.965 mW |
+| Idle / sustained | at most 14.0% | 13.7% | 12.1% (9.826 mW) |
+| Half / sustained | at most 58.0% | 56.2% | 55.5% (44.902 mW) |
+| Clock group, sustained / idle | at most 17.0 / 4.0 mW | 23.745 / 5.841 mW | 13.429 / 3.088 mW |
+| Clock network, sustained / half / idle | none | 42.745 / 24.724 / 7.063 mW | 32.272 / 18.241 / 4.306 mW |
+| clk tree buffers and delay cells | at most 2,200 | 3,454 | 2,116 |
+| Routed eco and eco_setup hold cells | at most 100 | 457 | 134 (129 and 5) |
+| Delay cells ahead of SRAM pins | fewer | 34 | 33 |
+| Flop skew, slow corner | at most 0.5 ns | 0.445 ns | 0.649 ns (fails) |
+| Latest flop, slow corner | at most 3.0 ns | 3.053 ns (fails) | 2.607 ns |
+| Setup, slow corner (sign-off) | at least +0.38 ns | +0.416 ns | +0.5288 ns |
+| Hold, fast corner (sign-off) | at least +0.05 ns | +0.0651 ns | +0.0609 ns |
+| Synthesized cells | aim of 80,000 | 91,064 | 91,064 |
+
+R14's clock figures in this table are its final database read with
+sign-off's corner scale, which the clock report uses from `296d96a` on; on
+the nominal reading it used before, R14's latest flop was 2.920 ns.
+
+Three changes have landed since K4's tree. Every routed stage now reads
+each corner's parasitics with sign-off's capacitance scale (1.12 slow,
+0.88 fast, from `flow/corner_spef.tcl`), which reads R14's final database
+at exactly sign-off's +0.416 ns setup and +0.0651 ns hold, where the
+nominal reading gave +0.729 and +0.080 ns; the eco margins that stood in
+for the scale came down to the goals and a guard. The eco_clock stage
+sizes up the drivers of late clock branches (`80c21df`), which took K4's
+latest flop from 2.713 to 2.453 ns on extracted wires in trial L1 (flop
+skew 0.494 ns). K4 found the cause of the skew in the platform's layer
+values: long Metal5 nets extract at 0.176 fF/um against the platform's
+0.086, so the trunk's root nets came out at 2.7 times their global-route
+estimate. `make signoff` on commit `80c21df` runs in a fresh clone; its
+figures will be recorded when it ends.
 
 What stays open:
 
-- Release 1.1: no routed run of the new tree yet, so none of its power,
-  clock, hold and timing targets is measured on a final netlist, and the
-  routed eco's hold cells (at most 100) are not yet addressed. The global
-  route of an earlier trial (K3a) took 6,595 s, most of it in a hold
-  repair that ended at -0.022 ns, against 1,105 s for R14 in R15, and the
-  cause is not found; this commit's flow repaired hold there to +0.068 ns
-  in 10 rounds (record `runs/clock_k3.rst`).
-- Logic power: an area mapping of the units with setup slack to spare
-  (u_recohere, u_corner_turn, u_moments but its magnitude stage,
-  u_accumulator and the small units) gave 82,211 synthesized cells
-  against 91,062 and 1.0 mW less placed sustained power, with the placed
-  setup margin kept, in a trial that is not merged: sized from its area,
-  the floorplan shrank, and the outline must stay release 1.0's (record
-  `runs/clock_k3.rst`, section 5).
+- Release 1.1 is not built: the fresh-clone build of `80c21df` is under
+  way, and the Liberty views of release 1.0 are still committed.
+- Flop skew: K4 read 0.649 ns at the slow corner against 0.5. The sizing
+  of `80c21df` was timed, not yet routed, on K4's database.
+- Routed eco hold cells: 134 in K4 against at most 100 (R14 457). The
+  balance pass after routing moves clock arrivals after global route's
+  hold repair. Global-route parasitics with the extracted layer values
+  (trial L2) cut the hold slack's error against extraction from 0.024 to
+  0.015 ns (sd), but sizing the late branches at global route (L4)
+  stopped in the next repair with EST-0104, and L2 is not in the flow.
+- Logic power: synthesized cells stay at 91,064 against the aim of
+  80,000 after three trials at synthesis and placement (record
+  `runs/clock_k3.rst`, section 5, and `signoff/pending`).
+- The slow hold repair at global route of trials K3a and L3 (50 minutes
+  and more in its first iteration) is not explained.
 - The rtl check of sign-off failed once on R14 and passed twice on the
-  same input (record `runs/route_r14.rst`); a release verdict on this
-  design rests on a run in which it passes.
-- The routed eco still does the bulk of hold repair after detailed routing:
-  415 hold buffers and 2,850 rerouted nets (eco), and 42 delay cells and
-  341 nets more in eco_setup (R14).
+  same input (record `runs/route_r14.rst`); it passed in K4's run.
 
 Closed in R14's second release run (on `ba48b7a`): lock, rebuilt, design,
 size, bench, placement, structure, antenna, grid, coverage, crossings,
