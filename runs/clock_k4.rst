@@ -2,9 +2,9 @@
 .. clock_k4.rst : new clock tree routed and signed off, corner parasitics
 .. ==========================================================================
 
-==========================================================
+===========================================================
 Run K4: new clock tree routed, sign-off's corner parasitics
-==========================================================
+===========================================================
 
 1. Runs
 =======
@@ -242,7 +242,18 @@ of ``swapMaster``, and followed by a second full global route, after
 which the estimate found no route on any net (EST-0026). L2 to L4 are not
 in the flow.
 
-8. Open
+8. Run F2
+=========
+
+F2 is ``make signoff`` on commit ``80c21df`` in a fresh clone with an
+empty build folder and an empty ``HOME``, started at 17:43 UTC. Every
+database through detailed routing (synthesis, placement, stitch, tree,
+global route, detailed route) equals K4's byte for byte, and its routed
+SPEF equals K4's but for the date line; detailed routing took 2,383 s. It
+was stopped in its eco stages at the end of the session, and make resumes
+it from the last stage that finished.
+
+9. Open
 =======
 
 - Flop skew at the slow corner: 0.649 ns in K4 against 0.5. The sizing of
@@ -250,7 +261,8 @@ in the flow.
 - Routed eco hold cells: 134 in K4 (129 and 5) against at most 100 (R14
   457). The balance pass after routing moves clock arrivals after the hold
   repair of global route; sizing the late branches there (L4) needs the
-  EST-0104 stop solved.
+  EST-0104 stop solved, for example by a session of its own ahead of the
+  global-route repairs, as the tree step is split from its repair.
 - The eco's slew and capacitance margins still carry the nominal
   reading's allowance.
 - The slow hold repair of K3a and L3 is not explained.

@@ -15,9 +15,9 @@ and 0.26 ns uncertainty, on placement parasitics with ideal clocks. Hold and
 overflow need the clock tree and global route (G1, G2), with propagated
 clocks and global-route parasitics.
 
-=====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
+=====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 Run    Commit       Stage        WNS ns    TNS ns    Hold    Overflow  DRC    Area um2        Record
-=====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
+=====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 S1     4fd1b7f      synthesis    .         .         .       .         .      1,240,626       first_synthesis.rst
 P1     scratch      placement    +0.593    0         .       .         .      1,273,952       placement_p2.rst
 P2     75752ea      placement    +0.736    0         .       .         .      2,424,661       placement_p2.rst
@@ -55,7 +55,8 @@ L1     scratch      eco_clock    .         .         .       .         .      . 
 L2     scratch      correlation  .         .         .       .         .      .               clock_k4.rst
 L3     scratch      groute       .         .         .       .         .      .               clock_k4.rst
 L4     scratch      groute       .         .         .       .         .      .               clock_k4.rst
-=====  ===========  ===========  ========  ========  ======  ========  =====  ==============  ==========================
+F2     80c21df      route        .         .         .       .         .      .               clock_k4.rst
+=====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
 placed design area that OpenROAD reports, macros included (P2, G1). G1's
@@ -118,5 +119,7 @@ eco_clock stage with late-branch sizing on a copy of K4's eco_edit
 database, L2 compared global-route parasitics with extracted layer values
 against K4's extraction, L3 took a tree step with late-branch sizing and
 L2's values into global route and was stopped in its hold repair, and L4
-sized late branches at global route and stopped on EST-0104.
+sized late branches at global route and stopped on EST-0104. F2 is make
+signoff on 80c21df in a fresh clone, stopped in its eco stages; its
+databases through detailed routing equal K4's.
 A dot means that the run gives no such figure.

@@ -104,13 +104,16 @@ latest flop from 2.713 to 2.453 ns on extracted wires in trial L1 (flop
 skew 0.494 ns). K4 found the cause of the skew in the platform's layer
 values: long Metal5 nets extract at 0.176 fF/um against the platform's
 0.086, so the trunk's root nets came out at 2.7 times their global-route
-estimate. `make signoff` on commit `80c21df` runs in a fresh clone; its
-figures will be recorded when it ends.
+estimate. Run F2, `make signoff` on commit `80c21df` in a fresh clone
+with an empty build folder and an empty `HOME`, reproduced K4's databases
+byte for byte through detailed routing (its SPEF equal but the date line)
+and was stopped at the end of the session in its eco stages; make resumes
+it from its last finished stage, and none of its figures is recorded yet.
 
 What stays open:
 
-- Release 1.1 is not built: the fresh-clone build of `80c21df` is under
-  way, and the Liberty views of release 1.0 are still committed.
+- Release 1.1 is not built: run F2 stopped in its eco stages, and the
+  Liberty views of release 1.0 are still committed.
 - Flop skew: K4 read 0.649 ns at the slow corner against 0.5. The sizing
   of `80c21df` was timed, not yet routed, on K4's database.
 - Routed eco hold cells: 134 in K4 against at most 100 (R14 457). The
