@@ -80,7 +80,8 @@ earliest register               2.356       1.934
 latest register                 3.168       2.435
 flop skew, slow                 0.812       0.501
 flop skew, fast                 0.356       0.250
-SRAM clock pins                 2.252-2.637 1.766-1.922
+SRAM clock pins                 2.252 to    1.766 to
+                                2.637       1.922
 ==============================  ==========  ==========
 
 K3a's hold repair legalized after every few cells: it took 30 rounds of
