@@ -134,7 +134,7 @@ R8's); R10's come from ``make clock-report`` and the power reports of
 Figure                                 R9              R10             Bound
 =====================================  ==============  ==============  =========
 tree buffers and delay cells (clk)     3,130           3,307 (548 of
-                                                       them pad cells)
+                                                       them pads)
 clock gates (clk, ring_clk)            186, 6          186, 6
 flop skew, slow / fast (ns)            1.460 / 0.688   0.833 / 0.351   0.50
 skew, slow (ns)                        2.147           0.932           1.00

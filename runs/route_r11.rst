@@ -2,9 +2,9 @@
 .. route_r11.rst : clock branches balanced on extracted wires
 .. ==========================================================================
 
-=============================================
+==============================================
 Run R11: clock branches balanced after routing
-=============================================
+==============================================
 
 1. Cause
 ========
@@ -107,9 +107,9 @@ and rerouted 2,854 nets (2,426 s), and eco_setup swapped 3 delay cells
 
 The clock report of the final database, against R10's:
 
-===========================  ==========  ==========
+============================ ==========  ==========
 Figure                       R10         R11
-===========================  ==========  ==========
+============================ ==========  ==========
 flop skew, slow (bound 0.5)  0.833       0.503
 flop skew, fast              0.351       0.269
 latest flop, slow (3.0)      3.209       2.982
@@ -118,7 +118,7 @@ SRAMs ahead of the mean      -0.389      -0.393
 mean insertion, slow         2.666       2.648
 mean insertion, fast         1.154       1.146
 tree buffers and delay cells 3,307       3,421
-===========================  ==========  ==========
+============================ ==========  ==========
 
 The flop skew still misses its bound by 3 ps. Three flops of the
 accumulator's product2 branch (``product2_ci[1]``, ``[5]`` and ``[17]``)

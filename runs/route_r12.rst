@@ -2,9 +2,9 @@
 .. route_r12.rst : clock balance in two passes, in make's chain
 .. ==========================================================================
 
-=================================================
+==================================================
 Run R12: clock balance in two passes after routing
-=================================================
+==================================================
 
 1. Cause
 ========

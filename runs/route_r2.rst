@@ -20,26 +20,26 @@ through the stages are given in the following table (OpenROAD, slow
 corner unless named; the eco and final rows are on OpenRCX's nominal
 extraction).
 
-==========================================  ===================  ===========
-Figure                                      Stage                R2
-==========================================  ===================  ===========
-worst port register off the mean arrival    tree, before / after  0.723 / 0.295 ns
-setup / hold WNS, slow                      tree, repaired       +0.310 / +0.153 ns
-hold WNS, fast                              tree, repaired       +0.042 ns
-overflow                                    global route         0
-wire length                                 global route         6.65 m
-setup WNS, slow                             global route         +0.103 ns
-hold WNS, slow / fast                       global route         -0.028 / -0.131 ns
-detailed route time, 8 threads              route                1,702 s
-routing violations, antenna nets            route                0, 0
-wire length                                 route                4.92 m
+==========================================  =====================  ==================
+Figure                                      Stage                  R2
+==========================================  =====================  ==================
+worst port register off the mean arrival    tree, before / after   0.723 / 0.295 ns
+setup / hold WNS, slow                      tree, repaired         +0.310 / +0.153 ns
+hold WNS, fast                              tree, repaired         +0.042 ns
+overflow                                    global route           0
+wire length                                 global route           6.65 m
+setup WNS, slow                             global route           +0.103 ns
+hold WNS, slow / fast                       global route           -0.028 / -0.131 ns
+detailed route time, 8 threads              route                  1,702 s
+routing violations, antenna nets            route                  0, 0
+wire length                                 route                  4.92 m
 setup WNS, slow                             extracted, before eco  +0.681 ns
 hold WNS, slow / fast                       extracted, before eco  -0.097 / -0.057 ns
-hold buffers, nets rerouted                 eco                  211, 1,467
-setup WNS, slow / fast                      final                +0.638 / +2.721 ns
-hold WNS, slow / fast                       final                +0.083 / +0.034 ns
-design area, utilization                    final                2,533,781 um2, 58%
-==========================================  ===================  ===========
+hold buffers, nets rerouted                 eco                    211, 1,467
+setup WNS, slow / fast                      final                  +0.638 / +2.721 ns
+hold WNS, slow / fast                       final                  +0.083 / +0.034 ns
+design area, utilization                    final                  2,533,781 um2, 58%
+==========================================  =====================  ==================
 
 The first eco run stopped in the detailed router on 42 wires that it read
 as non-orthogonal:

@@ -67,9 +67,9 @@ scripts. It started on commit 08d8d3c; its eco stages were stopped and run
 again on d185711 (the stages up to detailed routing were kept, since their
 inputs did not change). Stage figures (OpenROAD, nominal extraction):
 
-==========================================  =========================
+=========================================== =========================
 Figure                                      R8
-==========================================  =========================
+=========================================== =========================
 pdn: rail and strap crossings without stack 0 (VDD 5,617, VSS 5,728)
 global route                                0 overflow, 6.65 m
 setup / hold WNS after global route         +0.103 ns slow / +0.004 ns fast
@@ -84,7 +84,7 @@ stage times (s)                             synth 50, place 318, cts 198,
 setup / hold WNS, final, slow               -0.855 / +0.138 ns
 hold WNS, final, fast                       +0.051 ns
 design area, utilization                    2,548,338 um2, 59%
-==========================================  =========================
+=========================================== =========================
 
 The sign-off run's lines:
 
