@@ -60,8 +60,9 @@ check failed: it found no partner for 406 renamed registers of the final
 netlist that R12's run had matched. The same check run alone on the same
 commit and database then passed, 7 of 7 items, and so it did in the
 second release run. The check gave two verdicts on one input and the cause
-was not found; this is listed below. Nothing is listed in
-`signoff/pending`.
+was not found; this is listed below. `signoff/pending` holds one row of
+the project's own, `logic_cells`, the synthesized cell count against
+release 1.1's aim.
 
 Release 1.1, which recovers clock and hold power without touching
 function, outline or pins, is under way and not reached. Run K4 (record
@@ -93,7 +94,7 @@ R14's clock figures in this table are its final database read with
 sign-off's corner scale, which the clock report uses from `296d96a` on; on
 the nominal reading it used before, R14's latest flop was 2.920 ns.
 
-Three changes have landed since K4's tree. Every routed stage now reads
+Two changes have landed since K4's tree. Every routed stage now reads
 each corner's parasitics with sign-off's capacitance scale (1.12 slow,
 0.88 fast, from `flow/corner_spef.tcl`), which reads R14's final database
 at exactly sign-off's +0.416 ns setup and +0.0651 ns hold, where the
