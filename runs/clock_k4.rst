@@ -249,9 +249,13 @@ F2 is ``make signoff`` on commit ``80c21df`` in a fresh clone with an
 empty build folder and an empty ``HOME``, started at 17:43 UTC. Every
 database through detailed routing (synthesis, placement, stitch, tree,
 global route, detailed route) equals K4's byte for byte, and its routed
-SPEF equals K4's but for the date line; detailed routing took 2,383 s. It
-was stopped in its eco stages at the end of the session, and make resumes
-it from the last stage that finished.
+SPEF equals K4's but for the date line; detailed routing took 2,383 s.
+Its eco_edit database equals K4's too. Its eco_clock stage, the first one
+that differs, sized 32 late-branch buffers (latest register 2.713 to 2.512
+ns on the timing after the swaps), bypassed 3 cells and added 23 pads, and
+expected its registers at 1.961 to 2.495 ns before rerouting; it was
+stopped there at the end of the session, and make resumes F2 from the last
+stage that finished.
 
 9. Open
 =======

@@ -107,13 +107,14 @@ values: long Metal5 nets extract at 0.176 fF/um against the platform's
 0.086, so the trunk's root nets came out at 2.7 times their global-route
 estimate. Run F2, `make signoff` on commit `80c21df` in a fresh clone
 with an empty build folder and an empty `HOME`, reproduced K4's databases
-byte for byte through detailed routing (its SPEF equal but the date line)
-and was stopped at the end of the session in its eco stages; make resumes
-it from its last finished stage, and none of its figures is recorded yet.
+byte for byte through the eco_edit stage (its SPEFs equal but the date
+line) and was stopped at the end of the session in eco_clock, the first
+stage that differs; make resumes it from its last finished stage, and none
+of its final figures is recorded yet.
 
 What stays open:
 
-- Release 1.1 is not built: run F2 stopped in its eco stages, and the
+- Release 1.1 is not built: run F2 stopped in its eco_clock stage, and the
   Liberty views of release 1.0 are still committed.
 - Flop skew: K4 read 0.649 ns at the slow corner against 0.5. The sizing
   of `80c21df` was timed, not yet routed, on K4's database.
