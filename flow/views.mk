@@ -6,7 +6,7 @@ VIEWS        := $(BUILD_DIR)/views
 VIEWS_CHECK  := $(VIEWS)/check
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES   := func shift
-VIEWS_COMMON := flow/views_corners.tcl $(CONFIG)
+VIEWS_COMMON := flow/views_corners.tcl flow/corner_spef.tcl $(CONFIG)
 STA          := sta -no_init -exit
 
 VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kokomo_spp_$(corner).lib)

@@ -13,7 +13,9 @@ read_db $build_dir/final.odb
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
-read_spef $build_dir/final.spef
+# Each view is timed on its corner's parasitics as sign-off scales them
+# (flow/corner_spef.tcl); until 1.1 both read the nominal file.
+read_view_spef $build_dir/final.spef $corner
 
 # ----------------------------------------------------------------------------
 # Constraints without port drive and load

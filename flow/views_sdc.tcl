@@ -23,7 +23,7 @@ foreach corner $corners {
 }
 link_design $top
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
+    read_view_spef $build_dir/final.spef $corner $corner
 }
 
 set ::clock_tree_built 1

@@ -63,7 +63,7 @@ if {$step eq "flat"} {
     }
     read_verilog $build_dir/final.v
     link_design $top
-    read_spef $build_dir/final.spef
+    read_view_spef $build_dir/final.spef $corner
 
     set ::clock_tree_built 1
     read_sdc $func_sdc
