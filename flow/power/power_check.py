@@ -244,10 +244,21 @@ def close_to(part, whole):
     return abs(part - whole) <= GROUP_TOLERANCE * abs(whole)
 
 
+# Paths under the project's root are printed relative to it, so that a
+# report reads the same in every clone and build folder.
+PROJECT_ROOT = None
+
+
+def shown_path(path):
+    if PROJECT_ROOT and path.startswith(PROJECT_ROOT.rstrip('/') + '/'):
+        return os.path.relpath(path, PROJECT_ROOT)
+    return path
+
+
 def parasitics_text(value):
     kind, _, path = value.partition(' ')
     if kind == 'spef':
-        return f'extracted, read from {path}'
+        return f'extracted, read from {shown_path(path)}'
     if kind in ('placement', 'global_routing'):
         return f'estimated (estimate_parasitics -{kind})'
     return value
@@ -359,7 +370,10 @@ def main():
     parser.add_argument('--reports', help='folder for one report per run')
     parser.add_argument('--database', default='-', help='database named in the reports')
     parser.add_argument('--flow', default='-', help='flow version named in the reports')
+    parser.add_argument('--root', help='project root: paths under it are printed relative to it')
     args = parser.parse_args()
+    global PROJECT_ROOT
+    PROJECT_ROOT = args.root
 
     buffer = TreeBuffer(args.liberty) if args.clock_tree == 'estimate' else None
     names = ('sustained', 'half', 'idle')
@@ -500,7 +514,7 @@ def main():
                 'gated': gated_share,
             }
         header = [
-            ('database', args.database),
+            ('database', shown_path(args.database)),
             ('parasitics', ', '.join(parasitics_text(value) for value in sorted(parasitics))),
             ('clock tree', 'estimate added' if args.clock_tree == 'estimate' else 'in the database'),
             ('corner', f'typ_1p20V_25C, clk {CLOCK_PERIOD_NS:.2f} ns'),

@@ -127,4 +127,5 @@ python3 "$script_dir/power_check.py" \
     --output power_summary.txt \
     --reports "$report_dir" \
     --database "$power_odb" \
+    --root "$root" \
     --flow "$flow_version"
