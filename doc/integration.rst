@@ -18,14 +18,12 @@ interface datasheet, and the processing in the Kokomo-SPP design
 specification. These notes give what the chip must provide around the
 block.
 
-Every figure below comes from run R14 (views of commit f952c20, release
-run on commit ba48b7a), unless another run is named. R14 is R12's
-layout with setup and hold repaired again in the last routed eco stage, and
-R12 is R10's layout,
-built from an empty build folder on commit 88e34a4, with the clock
-balanced again after routing; its pins, LEF abstract and scan chains are
-R10's. The run table of the repository lists
-the runs.
+These notes are for release 1.1. Every figure below comes from run F2
+(release 1.1: views of commit f6822e6, built by ``make signoff`` in a fresh
+clone, release run on the same commit), unless another run is named. F2 has
+a new clock tree and a new layout inside release 1.0's outline; its pins,
+LEF abstract and scan chain lengths are those of release 1.0 (R12), whose
+pins and LEF are R10's. The run table of the repository lists the runs.
 
 2. Pins
 =======
@@ -115,9 +113,9 @@ The only signals between the two domains are the configuration handshake
 and the reset states, all synchronized inside the block, so the chip needs
 no phase relation between the clocks in the functional mode. The ring clock
 drives only the ring node and its register copy, 87 flops and one scan
-lockup latch behind 35 buffers and 6 clock gates. ``clk`` drives 10,186
-flops and the seven SRAM macros behind 3,307 buffers and delay cells and 186
-clock gates. In
+lockup latch behind 20 buffers and 6 clock gates. ``clk`` drives 10,186
+flops and the seven SRAM macros behind 2,186 buffers and delay cells and 186
+clock gates (release 1.0: 3,454). In
 the shift mode both clocks must come from one tester source at 40 ns,
 because the scan chains cross from the ``ring_clk`` flops to the ``clk``
 flops through a lockup latch.
@@ -131,37 +129,46 @@ with derates of 0.95 (early) and 1.05 (late) on cell and net delays.
 The clock insertion delay from each clock pin to the block's clock sinks is
 given in the following table for the slow corner (1.08 V, 125 C) and the
 fast corner (1.32 V, -40 C, SRAM macros at -55 C). The figures are those of
-the project's clock report on R14's final database with its extracted
-parasitics, over every flop, latch and SRAM clock pin.
+the project's clock report on F2's final database with its extracted
+parasitics, read with sign-off's capacitance scale of each corner (1.12 slow,
+0.88 fast), over every flop, latch and SRAM clock pin.
 
 ==============  ======  ==========  ==========  ==========
 Clock           Corner  Min (ns)    Mean (ns)   Max (ns)
 ==============  ======  ==========  ==========  ==========
-``clk``         slow    2.274       2.667       2.920
-``clk``         fast    0.991       1.154       1.329
-``ring_clk``    slow    0.721       0.789       0.830
-``ring_clk``    fast    0.310       0.338       0.359
+``clk``         slow    1.801       2.153       2.465
+``clk``         fast    0.712       0.858       1.024
+``ring_clk``    slow    0.432       0.754       0.866
+``ring_clk``    fast    0.179       0.311       0.356
 ==============  ======  ==========  ==========  ==========
 
-The minimum of ``clk`` is at the clock pin of the SRAM macro ``u_acc1``.
+The minimum of ``clk`` is at the clock pin of the SRAM macro
+``u_spectrum``; the earliest ``clk`` flop arrives at 1.986 ns at the slow
+corner. Before release 1.1 these notes gave R14's figures on the nominal
+reading of the SPEF: 2.274 to 2.920 ns for ``clk`` at the slow corner.
+
 The Liberty views of section 9 carry the insertion delay that the chip
 balances to: the clock arrival at the registers of the port paths, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. Their
-values are given in the following table.
+values are given in the following table (release 1.0's: ``clk`` 2.339 to
+2.585 ns slow and 1.027 to 1.135 ns fast, ``ring_clk`` 0.690 to 0.763 ns
+slow and 0.291 to 0.322 ns fast). From release 1.1 the views are timed with
+each corner's scaled parasitics, as sign-off times the block.
 
 ==============  ======  ==========  ==========
 Clock           Corner  Min (ns)    Max (ns)
 ==============  ======  ==========  ==========
-``clk``         slow    2.338       2.585
-``clk``         fast    1.027       1.135
-``ring_clk``    slow    0.690       0.763
-``ring_clk``    fast    0.291       0.322
+``clk``         slow    1.782       1.970
+``clk``         fast    0.709       0.784
+``ring_clk``    slow    0.570       0.630
+``ring_clk``    fast    0.236       0.261
 ==============  ======  ==========  ==========
 
 The port budgets of section 4 are counted from the clock arrival at the
 block register closest to the mean, and every register on a port path lies
-within 0.167 ns of the mean at the slow corner (R14 sign-off; the bound is
-0.5 ns). The chip must therefore clock its own registers on these paths
+within 0.189 ns of the mean at the slow corner (F2 sign-off; the bound is
+0.5 ns), and every ``ring_clk`` port register within 0.315 ns (bound 1.5
+ns). The chip must therefore clock its own registers on these paths
 within the Liberty views' window after the edge at the block's clock pin;
 a chip timed with the Liberty views gets these delays from them.
 
@@ -259,13 +266,14 @@ a block strap of the same net. The block uses no TopMetal2.
 The static IR drop may be at most 3% per rail (36 mV at 1.20 V), from the
 chip's supply to every cell. This budget is shared between the chip grid and
 the block grid. The block's own drop from its TopMetal1 pins to its cells
-is given in the following table (R14 sign-off).
+is given in the following table (F2 sign-off, static, with every
+TopMetal1 pin shape as a source).
 
 =====  =========  ==================
 Rail   Drop       Left to the chip
 =====  =========  ==================
-VDD    0.167%     2.833% (34.0 mV)
-VSS    0.127%     2.873% (34.5 mV)
+VDD    0.098%     2.902% (34.8 mV)
+VSS    0.089%     2.911% (34.9 mV)
 =====  =========  ==================
 
 6.3 Power
@@ -274,7 +282,7 @@ VSS    0.127%     2.873% (34.5 mV)
 The block's power at the typical corner (1.20 V, 25 C) with ``clk`` at
 8.70 ns is given in the following table for the three testbench loads, each
 with pass-through traffic. The figures come from the power reports of
-section 9, written by ``make views`` on R14's final database and SPEF. The
+section 9, written by ``make views`` on F2's final database and SPEF. The
 SRAM macros have a typical power model only, so every figure that includes
 them is an estimate. The chip grid must be sized for the sustained
 load.
@@ -283,15 +291,16 @@ load.
 Load       Standard cells  SRAM macros     Total           Clock network
            (mW)            (mW, estimate)  (mW, estimate)  (mW)
 =========  ==============  ==============  ==============  ==============
-sustained  91.71           22.52           114.23          42.75
-half       51.53           6.66            58.19           24.72
-idle       12.59           0.002           12.59           7.06
+sustained  81.07           22.52           103.59          32.45
+half       44.94           6.66            51.61           18.34
+idle       9.78            0.002           9.78            4.30
 =========  ==============  ==============  ==============  ==============
 
-Idle and half-load standard-cell power are 13.7% and 56.2% of the sustained
+Idle and half-load standard-cell power are 12.1% and 55.4% of the sustained
 figure. The clock network (clock buffers and delay cells, clock gates, clock
-wires and the flops' clock pins) takes 56.1% of the idle standard-cell
-power.
+wires and the flops' clock pins) takes 44.0% of the idle standard-cell
+power. Release 1.0's figures were 91.70, 51.53 and 12.59 mW of standard
+cells, with a clock network of 42.75 mW sustained.
 
 7. Resets
 =========
@@ -355,7 +364,7 @@ Chain  Flops   Lockup latches
 
 In the shift mode both clocks run at 40 ns from one source, ``rst_n`` and
 ``ring_rst_n`` have no effect, and the pass-through outputs toggle with the
-chains. The shift simulation of R14's final netlist passes on all four
+chains. The shift simulation of F2's final netlist passes on all four
 chains.
 
 8.3 SRAM test pins
@@ -405,11 +414,13 @@ LEF's pins to the RTL top's ports and edges.
 The clock-to-output arcs are written with the clock port driven by the
 SDC's driving cell, and that cell's nominal delay is taken off them, so the
 arcs hold the slew that a driven clock pin puts on the block's first clock
-buffer. On R14's final database the check passes at both corners. The worst
-differences are +22.9 ps setup (``rst_n``) and -14.8 ps hold at the slow
-corner, and -16.8 ps setup and +15.2 ps hold (``scan_en``) at the fast one,
-and every output port agrees within 2 ps (R10: +22.9 and -14.9 ps slow,
--17.4 and +15.8 ps fast).
+buffer. From release 1.1 the Liberty views, the view SDCs and the flat
+timing of the check read each corner's parasitics with sign-off's
+capacitance scale. On F2's final database the check passes at both
+corners. The worst differences are +44.8 ps setup (``scan_in[0]``) and
+-37.8 ps hold (``scan_en``) at the slow corner, and +30.4 ps setup
+(``scan_in[0]``) and -26.6 ps hold (``scan_en``) at the fast one (R14: +22.9
+and -14.8 ps slow, -16.8 and +15.2 ps fast).
 
 10. Pin list
 ============

@@ -55,7 +55,9 @@ L1     scratch      eco_clock    .         .         .       .         .      . 
 L2     scratch      correlation  .         .         .       .         .      .               clock_k4.rst
 L3     scratch      groute       .         .         .       .         .      .               clock_k4.rst
 L4     scratch      groute       .         .         .       .         .      .               clock_k4.rst
-F2     80c21df      route        .         .         .       .         .      .               clock_k4.rst
+F2     f6822e6      release      +0.529    0         +0.0604 0         0      2,499,640       release_f2.rst
+L5     7a5fb22      groute       .         .         .       .         .      .               release_f2.rst
+L6     c34d9ba      tree         +0.551    0         +0.080  .         .      .               release_f2.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -120,6 +122,13 @@ database, L2 compared global-route parasitics with extracted layer values
 against K4's extraction, L3 took a tree step with late-branch sizing and
 L2's values into global route and was stopped in its hold repair, and L4
 sized late branches at global route and stopped on EST-0104. F2 is make
-signoff on 80c21df in a fresh clone, stopped in its eco stages; its
-databases through detailed routing equal K4's.
+signoff in a fresh clone, begun on 80c21df and advanced at stage
+boundaries to f6822e6 with no stage redone; its databases through eco_edit
+equal K4's, its views are committed in f6822e6, and its figures are its
+release run's (record release_f2.rst). L5 raised global route's hold
+margin to 0.16 ns and was stopped in that stage's hold repair; L6 raised
+the tree step's hold margin to 0.12 ns and was stopped at global route;
+its figures are the tree step's, on placement parasitics, hold at the fast
+corner. L5 and L6 ran on commits of a scratch branch, which is not in this
+repository; each changed only the margin named.
 A dot means that the run gives no such figure.

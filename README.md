@@ -15,194 +15,174 @@ cycles. The block holds seven SRAM macros and, at FFT_POINTS = 32, about
 The routed design above shows Metal3 to TopMetal1: the corner-turn banks
 on the north edge, the accumulator stack with its channel and the spectrum
 store on the south-east, the logic in the west strip and middle band, and
-the TopMetal1 straps of the grid (run R14).
+the TopMetal1 straps of the grid (run F2, release 1.1).
 
 ## Status
 
-Figures in this README are from commit `ba48b7a` (run R14) unless another
-run is named. Two layouts stand (R12 and R14), each rebuilt from a clean
-checkout:
+Figures in this README are from run F2 (release 1.1, commits `80c21df` to
+`f6822e6`) unless another run is named. Two releases stand:
 
-- R12, release 1.0 (commit `9dec3e3`, tagged `v1.0`): `signoff run
-  signoff/kokomo_spp.toml --release` read SIGNOFF PASS, 31 checks passed,
-  and every project script passed. R13 rebuilt it with `make signoff` in a
-  fresh clone of commit `69a01da` (R12's flow and views; it differs from
-  `9dec3e3` in records and documents only) with no build folder and an
-  empty `HOME`: every database from synthesis to the final one, the
-  netlists, the LEF, both Liberty views and both SDCs came out equal byte
-  for byte to R12's, every SPEF equal but its date line, and the GDS equal
-  to KLayout's `strmcmp` (record `runs/route_r13.rst`). Its sign-off run
-  read SIGNOFF PASS, 29 checks passed (lock, frozen, levels, faults and
-  record not applicable; drc 862 rules, no marker), and every project
-  script passed: `make signoff` ended "every step passed" after 6 h 20 min.
-- R14, the current design (commits `198140c` to `ba48b7a`): R12 with the
-  last eco stage, `flow/eco_setup.tcl`, sizing the slow select and operand
-  chains of the worst setup paths with every hold delay cell held, and
-  giving each data pin under 0.08 ns of hold its own delay cell (record
-  `runs/route_r14.rst`). It wins back R9's margins: setup +0.416 ns at the
-  slow corner (R12 +0.142, R9 +0.382) and hold +0.0651 ns at the fast
-  corner (R12 +0.0206, R9 +0.037). Every project script passes on it.
-- R15 rebuilt R14 with `make signoff` in a fresh clone of commit `65124e2`
-  (R14's flow and views) with no build folder and an empty `HOME`: every
-  database, the netlists, the LEF, both Liberty views and both SDCs came
-  out equal byte for byte to R14's, every SPEF equal but its date line,
-  and the GDS equal to `strmcmp` (record `runs/route_r15.rst`). Its
-  sign-off run read SIGNOFF PASS, 29 checks passed (lock, frozen, levels,
-  faults and record not applicable; drc 862 rules, no marker), and every
-  project script passed: `make signoff` ended "every step passed" after
-  6 h 46 min.
+- Release 1.1 (tag `v1.1`), run F2, record `runs/release_f2.rst`: `make
+  signoff` in a fresh clone with no build folder and an empty `HOME`,
+  begun on commit `80c21df` and advanced at stage boundaries to
+  `f6822e6`; make's stamps hash each stage's inputs, and no finished stage
+  was redone. Its Liberty views are committed in `f6822e6`, and its
+  figures recorded in `runs/signoff.csv` by `signoff run --only
+  bench,size,placement,routing,power,slack,exceptions --record`. `signoff
+  run signoff/kokomo_spp.toml --release` on `f6822e6`, from the project's
+  own checkout with its build folder linked to F2's (so that the lock was
+  compared too), passed 30 checks (frozen, levels and faults not
+  applicable) and failed one, `record`, because `runs/signoff.csv` still
+  held R14's figures (power 94.872 mW and wire length 4.940 m recorded,
+  85.533 mW and 4.789 m measured). The commit tagged `v1.1` differs from
+  `f6822e6` in records and documents only: it records F2's figures, and
+  the release run is made on it again.
+- Release 1.0 (commit `9dec3e3`, tag `v1.0`), run R12: `signoff run
+  --release` read SIGNOFF PASS, 31 checks passed. R13 rebuilt it byte for
+  byte from a fresh clone (record `runs/route_r13.rst`). R14 (commits
+  `198140c` to `ba48b7a`) is its successor with setup and hold repaired
+  again in the last eco stage (record `runs/route_r14.rst`), signed off by
+  a second release run on `ba48b7a`, and rebuilt byte for byte as R15.
 
-R14 is signed off: a second `signoff run signoff/kokomo_spp.toml
---release` on `ba48b7a` (20:15 to 21:10 UTC) read SIGNOFF PASS, 31 checks
-passed, with frozen, levels and faults not applicable. The first release
-run on the same commit had read SIGNOFF FAIL, 30 checks passed and the rtl
-check failed: it found no partner for 406 renamed registers of the final
-netlist that R12's run had matched. The same check run alone on the same
-commit and database then passed, 7 of 7 items, and so it did in the
-second release run. The check gave two verdicts on one input and the cause
-was not found; this is listed below. `signoff/pending` holds one row of
-the project's own, `logic_cells`, the synthesized cell count against
-release 1.1's aim.
+Release 1.1 recovers clock and hold power without touching function,
+outline or pins. The following table compares it with its targets. Power
+figures come from the project's power script on F2's final netlist with its
+SPEF (`runs/power_final.rst`), timing from the release run, clock figures
+from `make clock-report` (read with sign-off's corner scale) and cell
+counts from `flow/clock_cells.tcl` and `flow/hold_cells.tcl` on the final
+database.
 
-Release 1.1, which recovers clock and hold power without touching
-function, outline or pins, is under way and not reached. Run K4 (record
-`runs/clock_k4.rst`) took the new clock tree of commit `a871b71` through
-detailed routing and the eco stages of commit `296d96a` into a whole
-sign-off run, in a copy whose build folder began from R14's placement. The
-following table compares it with the release 1.1 targets. Figures come
-from K4's final database with its SPEF, read with sign-off's corner
-parasitics; sign-off's own run on it read SIGNOFF FAIL only on `rebuilt`,
-since release 1.0's Liberty views are still the committed ones.
-
-| Target | Limit | R14 | K4 |
+| Target | Limit | R14 | Release 1.1 (F2) |
 |---|---|---|---|
-| Sustained standard-cell power | at most 84.0 mW | 91.708 mW | 80.965 mW |
-| Idle / sustained | at most 14.0% | 13.7% | 12.1% (9.826 mW) |
-| Half / sustained | at most 58.0% | 56.2% | 55.5% (44.902 mW) |
-| Clock group, sustained / idle | at most 17.0 / 4.0 mW | 23.745 / 5.841 mW | 13.429 / 3.088 mW |
-| Clock network, sustained / half / idle | none | 42.745 / 24.724 / 7.063 mW | 32.272 / 18.241 / 4.306 mW |
-| clk tree buffers and delay cells | at most 2,200 | 3,454 | 2,116 |
-| Routed eco and eco_setup hold cells | at most 100 | 457 | 134 (129 and 5) |
+| Sustained standard-cell power | at most 84.0 mW | 91.708 mW | 81.072 mW |
+| Idle / sustained | at most 14.0% | 13.7% | 12.1% (9.781 mW) |
+| Half / sustained | at most 58.0% | 56.2% | 55.4% (44.944 mW) |
+| Flops behind clock gates | at least 90% | 99.4% | 99.4% |
+| Clock group, sustained / idle | at most 17.0 / 4.0 mW | 23.745 / 5.841 mW | 13.604 / 3.085 mW |
+| Clock network, sustained / half / idle | none | 42.745 / 24.724 / 7.063 mW | 32.447 / 18.337 / 4.303 mW |
+| clk tree buffers and delay cells | at most 2,200 | 3,454 | 2,186 |
+| Routed eco and eco_setup hold cells | at most 100 | 457 (415 and 42) | 86 (86 and 0) |
+| Hold cells in the final database | none | 1,387 | 712 |
 | Delay cells ahead of SRAM pins | fewer | 34 | 33 |
-| Flop skew, slow corner | at most 0.5 ns | 0.445 ns | 0.649 ns (fails) |
-| Latest flop, slow corner | at most 3.0 ns | 3.053 ns (fails) | 2.607 ns |
-| Setup, slow corner (sign-off) | at least +0.38 ns | +0.416 ns | +0.5288 ns |
-| Hold, fast corner (sign-off) | at least +0.05 ns | +0.0651 ns | +0.0609 ns |
-| Synthesized cells | aim of 80,000 | 91,064 | 91,064 |
+| Flop skew, slow corner | at most 0.5 ns | 0.445 ns | 0.479 ns |
+| Latest flop, slow corner | at most 3.0 ns | 3.053 ns (fails) | 2.465 ns |
+| SRAM clock pins from the mean, slow | within 0.5 ns | -0.396 to +0.156 ns | -0.352 to -0.147 ns |
+| Setup, slow corner (sign-off) | at least +0.38 ns | +0.416 ns | +0.5294 ns func, +18.414 ns shift |
+| Hold, fast corner (sign-off) | at least +0.05 ns | +0.0651 ns | +0.0604 ns func, +0.0604 ns shift |
+| SRAM input slew room, slow | at least 50 ps | 71 ps | 121 ps (0.4746 of 0.5952 ns) |
+| Outline, pins and LEF | unchanged from 1.0 | unchanged | LEF equal byte for byte |
+| Synthesized cells | aim of 80,000 | 91,064 | 91,064 (missed, `signoff/pending`) |
 
-R14's clock figures in this table are its final database read with
-sign-off's corner scale, which the clock report uses from `296d96a` on; on
-the nominal reading it used before, R14's latest flop was 2.920 ns.
-
-Two changes have landed since K4's tree. Every routed stage now reads
-each corner's parasitics with sign-off's capacitance scale (1.12 slow,
-0.88 fast, from `flow/corner_spef.tcl`), which reads R14's final database
-at exactly sign-off's +0.416 ns setup and +0.0651 ns hold, where the
-nominal reading gave +0.729 and +0.080 ns; the eco margins that stood in
-for the scale came down to the goals and a guard. The eco_clock stage
-sizes up the drivers of late clock branches (`80c21df`), which took K4's
-latest flop from 2.713 to 2.453 ns on extracted wires in trial L1 (flop
-skew 0.494 ns). K4 found the cause of the skew in the platform's layer
-values: long Metal5 nets extract at 0.176 fF/um against the platform's
-0.086, so the trunk's root nets came out at 2.7 times their global-route
-estimate. Run F2, `make signoff` on commit `80c21df` in a fresh clone
-with an empty build folder and an empty `HOME`, reproduced K4's databases
-byte for byte through the eco_edit stage (its SPEFs equal but the date
-line) and was stopped at the end of the session in eco_clock, the first
-stage that differs; make resumes it from its last finished stage, and none
-of its final figures is recorded yet.
+R14's clock figures are its final database read with sign-off's corner
+scale, which the clock report uses from `296d96a` on; on the nominal
+reading it used before, R14's latest flop was 2.920 ns. The release 1.1
+flow differs from R14's in the clock tree step, which builds its own
+clustered trees below the clock gates, with clock wires at 0.4 of the
+platform's resistance and pads below the gates (commit `a871b71`; 82
+trunk buffers against R14's 292),
+in reading each corner's parasitics with sign-off's capacitance scale at
+every routed stage and in the views (`296d96a`, `0e5e23e`), and in sizing
+up the drivers of late clock branches after routing (`80c21df`). Runs K1 to
+K4, L1 to L6 and F2 are listed in `runs/runs.rst`.
 
 What stays open:
 
-- Release 1.1 is not built: run F2 stopped in its eco_clock stage, and the
-  Liberty views of release 1.0 are still committed.
-- Flop skew: K4 read 0.649 ns at the slow corner against 0.5. The sizing
-  of `80c21df` was timed, not yet routed, on K4's database.
-- Routed eco hold cells: 134 in K4 against at most 100 (R14 457). The
-  balance pass after routing moves clock arrivals after global route's
-  hold repair. Global-route parasitics with the extracted layer values
-  (trial L2) cut the hold slack's error against extraction from 0.024 to
-  0.015 ns (sd), but sizing the late branches at global route (L4)
-  stopped in the next repair with EST-0104, and L2 is not in the flow.
 - Logic power: synthesized cells stay at 91,064 against the aim of
-  80,000 after three trials at synthesis and placement (record
-  `runs/clock_k3.rst`, section 5, and `signoff/pending`).
-- The slow hold repair at global route of trials K3a and L3 (50 minutes
-  and more in its first iteration) is not explained.
+  80,000. Three trials at synthesis and placement (record
+  `runs/clock_k3.rst`, section 5) either kept too many cells or missed
+  setup (by 0.132 and 0.324 ns); the row `logic_cells` in
+  `signoff/pending` gives the figures.
+- The hold repair at global route slows to a few cells per legalization
+  round when it has hundreds of endpoints (trials K3a, L3 and L5: 50
+  minutes and more); the cause is not found. Release 1.1 keeps global
+  route's margin of 0.08 ns, where K3b's repair ended in 10 rounds.
+- The eco's slew and capacitance margins (20% and 30%) still carry the
+  allowance of the nominal reading, on top of the slow corner's scale: the
+  eco repairs 302 slew violations and adds 124 buffers for them.
+- The view read-back's worst difference, 44.8 ps at the slow corner on
+  `scan_in[0]`, is 5.2 ps inside its 50 ps bound (R14: 22.9 ps on the
+  nominal reading). K4's views read on the nominal SPEF gave 43.3 ps, so
+  the growth came with the new layout, not with the scaled parasitics; its
+  cause in `scan_in[0]`'s path is not read yet.
 - The rtl check of sign-off failed once on R14 and passed twice on the
-  same input (record `runs/route_r14.rst`); it passed in K4's run.
+  same input (record `runs/route_r14.rst`); it passed in K4's and F2's
+  runs.
+- Density is checked in no sign-off run (sign-off's note: "density was not
+  checked"). Under the release bars, drc leaves out the kit's extra rules
+  for a design over 10,000 cells; F2's release run ran 590 rules with no
+  marker.
+- The tags `v1.0` and `v1.1` are local to this repository's history; the
+  commits they name are given above.
 
-Closed in R14's second release run (on `ba48b7a`): lock, rebuilt, design,
-size, bench, placement, structure, antenna, grid, coverage, crossings,
-equiv, macros, parasitics, electrical, slack, corners, exceptions,
-constrained, clocks, sdc, power, routing, ir, gatesim, drc (590 rules, no
-marker), mutants (26 of 30, 19 of 20 in control logic), lvs, rtl, goals
-and record. Under the
-release bars for a design over 10,000 cells, drc leaves out the kit's extra
-rules; R12's whole run without those bars, R13's and R15's (on R14's
-layout) ran 862 rules with no marker (106, 113 and 115 minutes). A drc
-check alone on R14's GDS with two cores (`--only drc -j 2`) ended in
-ERROR, its one job of extra rules unfinished at the check's 180-minute
-time-out (record `runs/route_r15.rst`). Density was checked in none of these runs
-(sign-off's note: "density was not checked").
-
-The targets are compared with measured results in the following table.
-Routed figures come from run R14 (release runs and scripts on commits
-`f952c20` and `ba48b7a`; the two release runs gave the same figures), the others from the runs named; the runs
-are listed in `runs/runs.rst`.
+The requirements' targets are compared with measured results in the
+following table. Figures come from F2's release run on `f6822e6` and from
+the project's scripts within F2's `make signoff`, unless another run is
+named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput `tile_cycles` | at most 2,048 | 2,048 | R14 sign-off, bench |
-| Result latency after the last beat | at most 2,400 cycles | 2,212 | R14 sign-off, bench |
-| Testbench | BENCH PASS | 16 of 16 items pass | R14 sign-off |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | R14 sign-off |
-| Mutants, all modules | 26 of 30 | 26 of 30 | R14 sign-off |
-| Mutants, control logic | 14 of 20 | 19 of 20 | R14 sign-off |
-| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | R14 sign-off |
-| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | R14 |
-| Utilization | 54% at the floorplan | 53.89% at the floorplan (R10), 58.6% routed | R14, `make clock-report` |
-| Setup, 8.70 ns | no negative slack | +0.416 ns slow, +2.424 ns typical, +2.885 ns fast (func); shift +17.933, +19.436, +19.574 ns; TNS 0 | R14 sign-off |
-| Hold | no negative slack | func +0.163 ns slow, +0.133 ns typical, +0.0651 ns fast; shift +0.163, +0.133, +0.0652 ns; TNS 0 | R14 sign-off |
-| Port registers near the mean arrival | within 0.5 ns | 0.167 ns at the slow corner | R14 sign-off |
-| Clock slew at the typical corner | at most 150 ps | 101.8 ps | R14 sign-off |
-| SRAM input slew, slow corner | at most 0.5952 ns | 0.524 ns (71 ps of room) | R14 sign-off |
-| Global route | no overflow | 0 overflow | R10 (R14 keeps R10's global route) |
-| Detailed route | no violation | 0 violations, 4.94 m | R14 sign-off |
-| DRC | no marker | 0 markers, 590 rules | R14 sign-off |
-| LVS | pass | 11 of 11 items | R14 sign-off |
-| IR drop | at most 3% | 0.167% VDD, 0.127% VSS | R14 sign-off |
-| Idle / sustained standard-cell power | at most 15% | 13.7% (12.59 / 91.71 mW) | R14, `make views` |
-| Half / sustained standard-cell power | at most 60% | 56.2% (51.53 / 91.71 mW) | R14, `make views` |
-| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | R14, `make views` |
-| Grid current density | within the LEF's DC limits | Metal1 23.3%, Via1 7.3% of their limits (VDD) | R14, `make grid-current` |
-| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | R14, `make scan-shift-final` |
-| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.407 ns, latest flop 2.920 ns, skew 0.646 ns, SRAMs -0.393 to +0.135 ns from the mean | R14, `make clock-report` |
-| View read-back | within 50 ps of flat timing | 22.9 ps slow, 16.8 ps fast | R14, `make views-check` |
+| Throughput `tile_cycles` | at most 2,048 | 2,048 | F2 release run, bench |
+| Result latency after the last beat | at most 2,400 cycles | 2,212 | F2 release run, bench |
+| Testbench | BENCH PASS | 16 of 16 items pass | F2 release run |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.5% of branches | F2 release run |
+| Mutants, all modules | 26 of 30 | 26 of 30 | F2 release run |
+| Mutants, control logic | 14 of 20 | 19 of 20 | F2 release run |
+| Cells (estimate 33,000) | nearest 33,000 | 91,064 synthesized at N = 32 | F2 release run |
+| Outline | 1.6:1, long axis west-east | die 2677.44 x 1693.44 um (4.534 mm2), core 2637.12 x 1648.08 um | F2 |
+| Utilization | 54% at the floorplan | 53.89% at the floorplan (R10), 57.5% routed | F2, `make clock-report` |
+| Setup, 8.70 ns | no negative slack | +0.5294 ns slow, +2.4817 ns typical, +2.9231 ns fast (func); shift +18.414, +19.355, +19.497 ns; TNS 0 | F2 release run |
+| Hold | no negative slack | func +0.1887 ns slow, +0.1125 ns typical, +0.0604 ns fast; shift +0.1887, +0.1124, +0.0604 ns; TNS 0 | F2 release run |
+| Port registers near the mean arrival | within 0.5 ns (clk), 1.5 ns (ring_clk) | clk 0.189 ns, ring_clk 0.315 ns at the slow corner | F2 release run |
+| Clock slew at the typical corner | at most 150 ps | 107.5 ps | F2 release run |
+| SRAM input slew, slow corner | at most 0.5952 ns | 0.4746 ns (121 ps of room) | F2 release run |
+| Global route | no overflow | 0 overflow (25.0% of resources) | F2 (K3b's global route) |
+| Detailed route | no violation | 0 violations, 4.79 m, 695,815 vias | F2 release run |
+| DRC | no marker | 0 markers, 590 rules | F2 release run |
+| LVS | pass | 11 of 11 items | F2 release run |
+| IR drop | at most 3% | 0.098% VDD, 0.089% VSS | F2 release run |
+| Idle / sustained standard-cell power | at most 15% | 12.1% (9.78 / 81.07 mW) | F2, `make views` |
+| Half / sustained standard-cell power | at most 60% | 55.4% (44.94 / 81.07 mW) | F2, `make views` |
+| Flops behind clock gates | at least 90% | 99.4% (10,216 of 10,273) | F2, `make views` |
+| Grid current density | within the LEF's DC limits | Metal1 19.6%, Via1 4.5% of their limits (VDD) | F2, `make grid-current` |
+| Scan | four chains within 10% | 2,568 to 2,569 flops, one lockup latch, shift simulation passes | F2, `make scan-shift-final` |
+| Clock tree (own bounds) | flop skew 0.5 ns, insertion 3.0 ns | flop skew 0.479 ns, latest flop 2.465 ns, skew 0.665 ns, SRAMs -0.352 to -0.147 ns from the mean | F2, `make clock-report` |
+| View read-back | within 50 ps of flat timing | 44.8 ps slow, 30.4 ps fast (worst setup difference, `scan_in[0]`) | F2, `make views-check` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `9dec3e3`, tagged `v1.0`. `signoff run
-signoff/kokomo_spp.toml --release` on it read SIGNOFF PASS, 31 checks
-passed, with frozen, levels and faults not applicable (run R12, record
-`runs/route_r12.rst`), and every project script passed on R12's final
-database. Its hand-off views are:
+Release 1.1 is the tag `v1.1`; release 1.0 is commit `9dec3e3`, tagged
+`v1.0`. Their hand-off views are:
 
-- committed, in `views/` at the tag: the LEF abstract and the slow and
-  fast Liberty views, written by `make views` from R12's final database
-  (commit `12a78ea`; the LEF equals R10's);
+- committed, in `views/`: the LEF abstract and the slow and fast Liberty
+  views, written by `make views` from the final database (release 1.1:
+  F2's, commit `f6822e6`; release 1.0: R12's, commit `12a78ea`);
 - built by `make views` into `build/kokomo_spp/views`: the GDS that
   sign-off reads, the final netlist with and without physical-only cells,
   the SPEF, the SDC of the `func` and `shift` modes and the power reports
-  of the idle, half-load and sustained runs (R12's excerpts in
-  `runs/power_final.rst` at the tag).
+  of the idle, half-load and sustained runs (excerpts in
+  `runs/power_final.rst`).
 
-The integration notes are `doc/integration.rst`; since R14 they and the
-committed views are R14's (commit `f952c20`), and the release's own views
-are those of the tag. The release was rebuilt after the tag, in run R13:
-`make signoff` in a fresh clone of `69a01da`, whose flow and views equal
-the tag's, with no build folder, gave R12's databases and views byte for
-byte (see Status).
+For integration, release 1.1 changes:
+
+- the Liberty views: new timing throughout, and a clock insertion at the
+  port registers of 1.782 to 1.970 ns for `clk` at the slow corner and
+  0.709 to 0.784 ns at the fast one (release 1.0: 2.339 to 2.585 and
+  1.027 to 1.135 ns). From 1.1 the views are timed with each corner's
+  parasitics as sign-off scales them (capacitance times 1.12 slow and 0.88
+  fast), where 1.0's read the nominal SPEF at both;
+- the power: 81.07 mW of standard cells at the sustained load (1.0: 91.70
+  mW), 44.94 mW at half load and 9.78 mW at idle; the SRAM estimate is
+  unchanged;
+- the GDS, netlists and SPEF, which are a new layout inside the same
+  outline.
+
+It does not change the LEF abstract (equal byte for byte to release
+1.0's), the pins, the outline, the supply straps or the function: the RTL
+is that of the freeze, and the bench and its vectors are the locked ones.
+The integration notes, `doc/integration.rst`, give release 1.1's figures.
+R13 rebuilt release 1.0 from a fresh clone of `69a01da` (its flow and
+views equal the tag's) byte for byte, and F2 built release 1.1 from a fresh
+clone as described in Status.
 
 ## RTL freeze
 
