@@ -69,6 +69,16 @@ setup stood at +0.529 ns, over its sizing margin of 0.50 ns, and no data
 pin lay under its top-up target. The routed eco and eco_setup together
 inserted 86 hold cells, under the target of 100.
 
+The global-route estimate that hold repair uses is the platform's wire
+values scaled by sign-off's corner factors (``flow/groute.tcl``). Its
+correlation with extraction was read on K4's databases, which equal F2's
+through global route and detailed routing: endpoints under 0.2 ns of hold
+at global route lost 0.007 ns on average (sd 0.024 ns) by the eco's input,
+while the 142 endpoints under 0.06 ns there had lost 0.083 ns (sd 0.034),
+most of it where the balance pass after routing moved their launching
+branches earlier (``runs/clock_k4.rst``, section 3). The extracted layer
+values of trial L2 cut that sd to 0.015 ns but are not in the flow.
+
 3. Clock tree
 =============
 
@@ -264,3 +274,18 @@ met. Neither trial is in the flow.
   bound; its cause in ``scan_in[0]``'s path is not read.
 - Delay cells ahead of SRAM pins did not fall (33 against R14's 34): no
   run changed the placement or clocking of their launching registers.
+
+9. Release run on the tag
+=========================
+
+The release run was made again on ``49b1e8c``, which records F2's figures
+and differs from ``f6822e6`` in records and documents only, from the
+project's checkout with its build folder linked to F2's. It read SIGNOFF
+PASS, 31 checks passed (frozen, levels and faults not applicable; drc 590
+rules, no marker; record 17 of 17) in 1511 s. ``make signoff``'s own
+sign-off run in F2's clone (the whole run, with the kit's extra DRC rules)
+read SIGNOFF PASS, 29 checks passed (lock, frozen, levels, faults and
+record not applicable; drc 862 rules in 5,831 s, no marker, density not
+checked), and make signoff ended "every step passed"; its whole run
+recorded all 15 figures, and the one that the partial run had left at R14's
+value, timed_endpoints (44,209), is 44,211 in the commit after the tag.

@@ -12,5 +12,5 @@ kokomo_spp,period_ns,8.7
 kokomo_spp,power_mw,85.5329
 kokomo_spp,setup_slack_ns,0.529401
 kokomo_spp,synth_cells,91064
-kokomo_spp,timed_endpoints,44209
+kokomo_spp,timed_endpoints,44211
 kokomo_spp,wire_length_um,4.78862e+06

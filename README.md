@@ -22,21 +22,29 @@ the TopMetal1 straps of the grid (run F2, release 1.1).
 Figures in this README are from run F2 (release 1.1, commits `80c21df` to
 `f6822e6`) unless another run is named. Two releases stand:
 
-- Release 1.1 (tag `v1.1`), run F2, record `runs/release_f2.rst`: `make
-  signoff` in a fresh clone with no build folder and an empty `HOME`,
-  begun on commit `80c21df` and advanced at stage boundaries to
-  `f6822e6`; make's stamps hash each stage's inputs, and no finished stage
-  was redone. Its Liberty views are committed in `f6822e6`, and its
-  figures recorded in `runs/signoff.csv` by `signoff run --only
-  bench,size,placement,routing,power,slack,exceptions --record`. `signoff
-  run signoff/kokomo_spp.toml --release` on `f6822e6`, from the project's
-  own checkout with its build folder linked to F2's (so that the lock was
-  compared too), passed 30 checks (frozen, levels and faults not
+- Release 1.1 (commit `49b1e8c`, tag `v1.1`), run F2, record
+  `runs/release_f2.rst`: `make signoff` in a fresh clone with no build
+  folder and an empty `HOME`, begun on commit `80c21df` and advanced at
+  stage boundaries to `f6822e6`; make's stamps hash each stage's inputs,
+  and no finished stage was redone. Its Liberty views are committed in
+  `f6822e6`, and its figures recorded in `runs/signoff.csv` by `signoff run
+  --only bench,size,placement,routing,power,slack,exceptions --record`.
+  `signoff run signoff/kokomo_spp.toml --release` on `f6822e6`, from the
+  project's own checkout with its build folder linked to F2's (so that the
+  lock was compared too), passed 30 checks (frozen, levels and faults not
   applicable) and failed one, `record`, because `runs/signoff.csv` still
   held R14's figures (power 94.872 mW and wire length 4.940 m recorded,
   85.533 mW and 4.789 m measured). The commit tagged `v1.1` differs from
-  `f6822e6` in records and documents only: it records F2's figures, and
-  the release run is made on it again.
+  `f6822e6` in records and documents only: it records F2's figures. The
+  release run on it, `49b1e8c`, read SIGNOFF PASS, 31 checks passed
+  (frozen, levels and faults not applicable; drc 590 rules, no marker;
+  record 17 of 17). `make signoff`'s own sign-off run in F2's clone (the
+  whole run, with the kit's extra DRC rules) read SIGNOFF PASS, 29 checks
+  passed (lock, frozen, levels, faults and record not applicable; drc 862
+  rules in 5,831 s, no marker, density not checked), and make signoff ended
+  "every step passed"; its whole run recorded all 15 figures, and the one
+  that the partial run had left at R14's value, timed_endpoints (44,209),
+  is 44,211 in the commit after the tag.
 - Release 1.0 (commit `9dec3e3`, tag `v1.0`), run R12: `signoff run
   --release` read SIGNOFF PASS, 31 checks passed. R13 rebuilt it byte for
   byte from a fresh clone (record `runs/route_r13.rst`). R14 (commits
@@ -150,8 +158,8 @@ named.
 
 ## Releases
 
-Release 1.1 is the tag `v1.1`; release 1.0 is commit `9dec3e3`, tagged
-`v1.0`. Their hand-off views are:
+Release 1.1 is commit `49b1e8c`, tagged `v1.1`; release 1.0 is commit
+`9dec3e3`, tagged `v1.0`. Their hand-off views are:
 
 - committed, in `views/`: the LEF abstract and the slow and fast Liberty
   views, written by `make views` from the final database (release 1.1:
