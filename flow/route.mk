@@ -2,7 +2,7 @@
 # route.mk : clock tree and global routing stages
 # ============================================================================
 
-CTS_INPUT ?= $(BUILD_DIR)/6_stitch.odb
+CTS_INPUT ?= $(BUILD_DIR)/6_spares.odb
 
 .PHONY: cts groute
 

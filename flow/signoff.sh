@@ -38,6 +38,7 @@ step() {
 }
 
 step scan_shift   make scan-shift-final
+step spares       make spare-census
 step reset_x      make reset-x
 step clocks       make clock-report
 step power        make views
