@@ -624,6 +624,113 @@ macros, joining their Metal4 supply pins. The macro grid's halo is 19 um,
 edges keep their via stacks; the power grid stage fails if any crossing of a
 rail and a strap of the same net has no stack.
 
+13.1 Spare cells
+----------------
+
+The block carries spare cells in its base layers, so that a late change of
+function can be made in the metal layers alone. They come in groups of one
+mix, which can build a small control change such as a new state bit with its
+next-state logic. The mix is given in the following table.
+
+=============  ====================  =====  ======================================
+Role           Cell                  Count  Inputs tied to
+=============  ====================  =====  ======================================
+flop0, flop1   ``sg13g2_sdfrbpq_1``  2      D, SCD, SCE and CLK low, RESET_B high
+inv            ``sg13g2_inv_1``      1      low
+buf            ``sg13g2_buf_1``      1      low
+nand0, nand1   ``sg13g2_nand2_1``    2      high
+nor0, nor1     ``sg13g2_nor2_1``     2      low
+xor            ``sg13g2_xor2_1``     1      low
+mux            ``sg13g2_mux2_1``     1      low
+aoi            ``sg13g2_a21oi_1``    1      low
+oai            ``sg13g2_o21ai_1``    1      A1, A2 high, B1 low
+tiehi0         ``sg13g2_tiehi``      1      drives 8 inputs
+tielo0..2      ``sg13g2_tielo``      3      drive 8, 8 and 7 inputs
+=============  ====================  =====  ======================================
+
+A group holds 16 cells and 248.6 um^2, of which 29.0 um^2 are its own tie
+cells. Every input is tied through a tie cell of its own group, and no tie
+net serves more than eight inputs, the Liberty fanout limit. Outputs are
+left open. A spare flop has its clock held low, its reset inactive and its
+scan enable low, so it never toggles and is in no scan chain. Cells are
+named ``spare_gNNN_ROLE`` and tie nets ``spare_gNNN_TIE_net``.
+
+The block has 120 groups, 29,829 um^2 or about 1.9% of the standard-cell
+area. They are placed in four passes over the stitched placement:
+
+1. A staggered lattice of 160 um pitch, with points of alternate rows offset
+   by one pitch, covers the standard-cell area, since any point lies within
+   160 um (Manhattan) of the lattice. Points with little logic around them
+   are left out (76 groups in the first build).
+2. The register node (``u_ring_node``, ``u_regs``), the result output
+   register (``m_result_*``) and the tile reader's framing registers (row,
+   column, mode, error and handshake flops of ``u_tile_in``) get groups
+   until each such register has two within 85 um (25 groups).
+3. Any logic left more than 180 um from a group gets one (6 groups).
+4. The remaining groups go where most registers still have fewer than six
+   groups within 390 um, with registers of the ring node, register file, tile
+   input, result output and moments units counted twice, because control
+   changes are likeliest there (13 groups). The moments unit's special codes
+   lie in this weighting, not in pass 2, because their registers span 1.6 mm.
+
+Each group's cells take the free sites nearest its point and are placed
+FIRM, and legalization moves the functional cells under them aside (22 um at
+most in the first build). The targets are measured on the final database by
+``make spare-census``, given in the following table.
+
+===========================================================  ==========
+Target                                                        Bound
+===========================================================  ==========
+spare area, share of standard-cell area                       1.5 to 2%
+every logic cell to its nearest complete group                200 um
+focus registers (pass 2 sets), complete groups within 100 um  2
+every logic cell, sixth-nearest complete group                400 um
+===========================================================  ==========
+
+Distance is Manhattan from the cell's centre to the farthest cell of the
+group, so that the whole group lies within it. Six groups hold the 8 flops and
+60 gates of a change. The last target needs about 160 groups (2.6% of the
+area) at the band edges beside the macro banks and is not met within 2%.
+
+The spares are made by the flow step ``spares`` after scan stitching and
+before the clock tree, and later steps are kept from them as follows.
+
+- The legalizers of the clock tree, repair, eco and fill steps move no FIRM
+  cell, and filler goes around them.
+- Gates, tie cells and tie nets are dont_touch, so repair and buffer removal
+  neither resize, buffer nor remove them. Their supply pins are connected
+  before dont_touch is set, since global connection skips dont_touch cells.
+- Spare flops are not dont_touch, because a dont_touch flop stops the tree
+  builder. With the clock tied and the output open they have no timing path,
+  so neither repair nor the clock tree reaches them.
+- The census compares each spare's master, place, orientation, placement
+  status and every connection in the final database with the stage that
+  created them, and fails on any difference. It also fails on a missing or
+  incomplete group, a tie net that reaches another cell, and an output with
+  a load.
+
+The clock report counts spare flops apart from its sinks, the scan check
+leaves them out of the shift-enable check, and the power reports give their
+share of each run.
+
+A metal-only change follows these steps on the released database:
+
+1. Pick the nearest complete groups with ``make spare-census``'s inventory.
+2. Disconnect each used input from its tie net and connect it to the
+   function's nets, leaving unused inputs tied.
+3. Connect a spare flop's CLK to the nearest leaf net of the same gated
+   clock as the registers beside it in the function, its RESET_B to the
+   same reset net as those registers, and its SCE and SCD to the tie low net
+   unless it must join a chain. Up to 100 um of Metal2 or Metal3 to a
+   ``sg13g2_buf_8`` leaf adds about 20 fF, which delays that leaf's sinks by
+   roughly 10 ps and the new flop by 10 to 20 ps more at the slow corner.
+4. A flop that must join a chain takes the SCD of the chain's next flop and
+   gives that flop its Q, SCE goes to the nearest ``scan_en`` buffer, and the
+   chain length in the stitch report and the scan shift run grow by one.
+5. Route the changed nets incrementally, with every other wire kept, and
+   run sign-off with ``frozen`` keeping the base layers, pins and outline,
+   and ``equiv`` against the resynthesized RTL.
+
 14. RTL freeze
 ==============
 

@@ -61,6 +61,7 @@ class Report:
         self.srams = []
         self.unclocked = []
         self.unclocked_count = None
+        self.spare_count = None
         self.sections = set()
         self.errors = []
 
@@ -132,6 +133,9 @@ def parse_row(report, section, fields, where):
         if fields[0] == "unclocked" and len(fields) == 2:
             report.unclocked_count = count(fields[1])
             return
+        if fields[0] == "spare" and len(fields) == 2:
+            report.spare_count = count(fields[1])
+            return
         if len(fields) != len(TREE_COLUMNS):
             raise ValueError
         if fields[0] in report.trees:
@@ -200,6 +204,8 @@ def complete(report, clocks, corners):
         if clock not in clocks or corner not in corners:
             report.error(f"insertion delay of {clock} at {corner} is not expected")
 
+    if report.spare_count is None:
+        report.error("missing figure: spare flops")
     if report.unclocked_count is None:
         report.error("missing figure: unclocked sinks")
     elif report.unclocked_count != len(report.unclocked):
@@ -250,6 +256,8 @@ def figures(report):
     found.update(report.figures)
     if report.unclocked_count is not None:
         found["unclocked"] = report.unclocked_count
+    if report.spare_count is not None:
+        found["spare_flops"] = report.spare_count
     return found
 
 

@@ -79,11 +79,19 @@ if {$spef_found == 2} {
 # active edge, midway between the early and the late arrival, which takes
 # out the 5% derate of the SDC. It comes from the procedure that the SDC
 # loads for the port budgets, so both use one mean.
+# Spare flops have their clock pin on a tie cell and are counted apart.
 set kind        {}
 set sink_insts  {}
 set sink_iterms {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {[string match spare_* [$inst getName]] && $driver ne "NULL"
+        && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        incr spare_flops
+        continue
+    }
     dict set sink_insts [$inst getName] 1
     dict set sink_iterms [sta::sta_to_db_pin $pin] 1
     if {[[$inst getMaster] isBlock]} {
@@ -231,6 +239,7 @@ foreach clock [lsort $clocks] {
         [dict get $cells buffers] [dict get $cells inverters] [dict get $cells gates] [dict get $cells other]]
 }
 puts $handle [format "%-10s %7d" unclocked [llength $unclocked]]
+puts $handle [format "%-10s %7d" spare $spare_flops]
 
 # The SRAM offsets are taken against the mean of the flops alone
 puts $handle "\nInsertion delay (ns)"

@@ -39,6 +39,7 @@ step() {
 
 step scan_shift   make scan-shift-final
 step spares       make spare-census
+step spare_reach  make spare-reach
 step reset_x      make reset-x
 step clocks       make clock-report
 step power        make views

@@ -2,7 +2,7 @@
 # spares.mk : spare cell groups and their census
 # ============================================================================
 
-.PHONY: spares spare-census
+.PHONY: spares spare-census spare-reach
 
 spares: $(BUILD_DIR)/6_spares.odb
 
@@ -22,5 +22,8 @@ $(SPARE_FINAL_DUMP): $(STAMPS)/spare_dump
 	$(call run,spare_dump,SPARE_ODB=$(BUILD_DIR)/final.odb SPARE_DUMP=$@ $(OPENROAD) flow/spare_dump.tcl)
 
 spare-census: $(SPARE_FINAL_DUMP) $(BUILD_DIR)/6_spares.odb
-	python3 flow/spares.py census $(BUILD_DIR)/6_spares.tsv $(SPARE_FINAL_DUMP) \
+	python3 flow/spare_census.py census $(BUILD_DIR)/6_spares.tsv $(SPARE_FINAL_DUMP) \
 	    --start-name 6_spares.odb --final-name final.odb --out $(REPORTS)/spare_census.rpt
+
+spare-reach: $(SPARE_FINAL_DUMP)
+	python3 flow/spare_census.py reach $(SPARE_FINAL_DUMP) --final-name final.odb --out $(REPORTS)/spare_reach.rpt

@@ -21,6 +21,7 @@ step() {
 
 step model    python3 tests/test_model.py
 step tables   python3 model/gen_tables.py --check
+step spares   python3 tests/spares/test_census.py
 step function signoff run signoff/kokomo_spp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step reset_x  make reset-x-rtl
 step flow     make place check-place picture

@@ -148,6 +148,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {[$master getName] eq "sg13g2_slgcp_1"} continue
+    if {[string match spare_* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
     incr flops
@@ -214,6 +215,10 @@ foreach inst [all_registers -cells] {
 }
 set register_total [lindex [power_sum $registers] 3]
 
+# Spare cells, tied off, so nearly all of it is leakage
+set spares      [get_cells -quiet spare_*]
+set spare_total [lindex [power_sum $spares] 3]
+
 # OpenSTA puts the internal power of a flop's clock pin in the sequential
 # group. It is isolated by setting every other pin of the flops and latches
 # to zero toggles at its own duty, which keeps the clock pin's when states.
@@ -239,5 +244,7 @@ puts $results [format "%-20s %d" registers [llength $registers]]
 puts $results [format "%-20s %.6e" register_total $register_total]
 puts $results [format "%-20s %.6e" clock_pin_internal $clock_pin_internal]
 puts $results [format "%-20s %.6e" clock_pin_switching $clock_pin_switching]
+puts $results [format "%-20s %d" spare_cells [llength $spares]]
+puts $results [format "%-20s %.6e" spare_total $spare_total]
 close $results
 file rename -force $out_dir/$run.power.txt.part $out_dir/$run.power.txt

@@ -49,6 +49,7 @@ NUMBER_KEYS = (
     'flops', 'gated_flops',
     'clock_buffers', 'clock_gates', 'clock_cells_total',
     'registers', 'register_total', 'clock_pin_internal', 'clock_pin_switching',
+    'spare_cells', 'spare_total',
 )
 GROUPS = ('sequential', 'combinational', 'clock')
 PARTS = ('internal', 'switching', 'leakage', 'total')
@@ -237,6 +238,9 @@ def figures(values, buffer):
         'passthrough_out': values['passthrough_out'] * cycle_s,
         'flops': int(values['flops']),
         'gated_flops': int(values['gated_flops']),
+        'spare_cells': int(values['spare_cells']),
+        'spare_mw': values['spare_total'] * 1e3,
+        'spare_share': values['spare_total'] / total if total > 0 else 0.0,
     }
 
 
@@ -332,6 +336,10 @@ def run_report(name, runs, ratios, header, clock_tree, verdict):
         f'{"clock network":<44}{run["clock_network_mw"]:>9.3f}',
         f'{"share of standard-cell power":<44}{run["clock_share"]:>9.1%}',
         f'{"share of all power (estimate)":<44}{run["clock_network_mw"] / every["total"]:>9.1%}',
+        '',
+        'Spare cells (mW)',
+        f'{"spare cells":<44}{run["spare_mw"]:>9.4f}   {run["spare_cells"]} cells',
+        f'{"share of standard-cell power":<44}{run["spare_mw"] / standard["total"]:>9.3%}',
         '',
         'Ratios over the three runs',
     ]
@@ -472,6 +480,8 @@ def main():
         ('flop clock pins (mW)', 'clock_pins_mw', '{:.3f}'),
         ('clock network (mW)', 'clock_network_mw', '{:.3f}'),
         ('clock network share', 'clock_share', '{:.1%}'),
+        ('spare cells (mW)', 'spare_mw', '{:.4f}'),
+        ('spare share', 'spare_share', '{:.3%}'),
     ]
     if args.clock_tree == 'estimate':
         rows += [

@@ -77,9 +77,10 @@ def shift_enable_faults(cells):
     for name, (master, pins, *_) in cells.items():
         if is_pass(master):
             drivers[pins['X']] = pins['A']
+    # Spare flops hold SCE on a tie cell and are in no chain
     faults = []
     for name, (master, pins, *_) in cells.items():
-        if not master.startswith('sg13g2_sdfrbp'):
+        if not master.startswith('sg13g2_sdfrbp') or name.startswith('spare_'):
             continue
         net = pins['SCE']
         for _ in range(64):
@@ -128,8 +129,11 @@ def main():
         print(f'broken: SCD of {victim} moved from {old_net} to {new_net}')
 
     faults = shift_enable_faults(cells)
-    enables = sum(1 for master, *_ in cells.values() if master.startswith('sg13g2_sdfrbp'))
-    print(f'shift enable: {enables - len(faults)} of {enables} scan flops on scan_en')
+    spares = sum(1 for name, (master, *_) in cells.items()
+                 if master.startswith('sg13g2_sdfrbp') and name.startswith('spare_'))
+    enables = sum(1 for master, *_ in cells.values() if master.startswith('sg13g2_sdfrbp')) - spares
+    print(f'shift enable: {enables - len(faults)} of {enables} scan flops on scan_en, '
+          f'{spares} spare flops left out')
     failed |= bool(faults) or enables == 0
 
     sys.exit(1 if failed else 0)
