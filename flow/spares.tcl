@@ -17,7 +17,7 @@ set plan_file  $build_dir/6_spares_plan.tsv
 
 set ::env(SPARE_DUMP) $build_dir/6_spares_before.tsv
 source $flow_dir/spare_dump.tcl
-puts [exec python3 $flow_dir/spares.py plan $::env(SPARE_DUMP) $cell_lef $plan_file]
+puts [exec python3 $flow_dir/spares.py $::env(SPARE_DUMP) $cell_lef $plan_file]
 
 # ----------------------------------------------------------------------------
 # Cells and ties
