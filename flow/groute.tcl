@@ -32,20 +32,23 @@ foreach {corner scale} {slow 1.11 fast 0.89} {
     set_wire_rc -corner $corner -clock  -resistance [expr {2.48603e-3 * $scale}] -capacitance [expr {1.44812e-4 * $scale}]
 }
 
-# The global-route estimate takes the layer values, which sign-off scales by
-# 1.12 at the slow corner and 0.88 at the fast one. The platform's Metal5
-# capacitance reads half of the extracted 0.181 fF/um (fit of F2's routed
-# nets per layer), and long nets run on Metal5, so routed slews came out up
-# to 1.8 times (median) this stage's reading on the nets that the routed
-# eco repaired.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    foreach {layer resistance capacitance} {
-        Metal2 2.53519e-3 1.69121e-4
-        Metal3 1.54329e-3 1.82832e-4
-        Metal4 6.31424e-4 1.66454e-4
-        Metal5 6.84051e-4 1.81000e-4
-    } {
-        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+# The global-route estimate takes the layer values. For slew repair they are
+# scaled as sign-off scales each corner (1.12 slow, 0.88 fast), and Metal5
+# gets its extracted 0.181 fF/um (fit of F2's routed nets per layer) in
+# place of the platform's 0.086, because long nets run on Metal5 and routed
+# slews came out at a median of 1.8 times this stage's reading on the nets
+# that F2's routed eco repaired. Timing repair keeps the platform's values,
+# on which the later stages' margins were set.
+proc route_layer_rc {slow fast metal5} {
+    foreach {corner scale} [list slow $slow fast $fast] {
+        foreach {layer resistance capacitance} [list \
+            Metal2 2.53519e-3 1.69121e-4 \
+            Metal3 1.54329e-3 1.82832e-4 \
+            Metal4 6.31424e-4 1.66454e-4 \
+            Metal5 6.84051e-4 $metal5] {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
     }
 }
 
@@ -162,10 +165,13 @@ set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # that its buffer tree is repaired here and not by the routed eco.
 set route_slew_margin 30
 set route_cap_margin  30
+route_layer_rc 1.12 0.88 1.81e-4
+estimate_parasitics -global_routing
 set_max_transition $max_slew [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports scan_en]
+route_layer_rc 1.0 1.0 8.57431e-5
 reroute_moved
 
 # Extraction read up to 0.35 ns worse than this estimate on long nets, so
