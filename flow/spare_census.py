@@ -33,6 +33,8 @@ def census(args):
         for key in ("master", "box", "orient"):
             if before[key] != after[key]:
                 fail(f"{name}: {key} {before[key]} became {after[key]}")
+        if final.supplies[name] != {"VDD": "VDD", "VSS": "VSS"}:
+            fail(f"{name}: supplies {final.supplies[name]}")
         if after["status"] not in ("FIRM", "LOCKED"):
             fail(f"{name}: placement status {after['status']}, not fixed")
         before_pins = {pin: (entry["net"], sorted(entry["members"])) for pin, entry in start.pins[name].items()}

@@ -49,6 +49,11 @@ foreach inst [$block getInsts] {
 
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+            puts $handle [join [list supply [$inst getName] [[$iterm getMTerm] getName] $net_name] \t]
+            continue
+        }
         if {$net eq "NULL"} {
             set net_name -
             set members {}
@@ -63,10 +68,6 @@ foreach inst [$block getInsts] {
             }
         }
         set direction [[$iterm getMTerm] getIoType]
-        set sig_type  [[$iterm getMTerm] getSigType]
-        if {$sig_type in {POWER GROUND}} {
-            continue
-        }
         set net_touch [expr {$net eq "NULL" ? 0 : [$net isDoNotTouch]}]
         puts $handle [join [list pin [$inst getName] [[$iterm getMTerm] getName] $direction \
                                 $net_name $net_touch [join $members " "]] \t]

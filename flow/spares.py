@@ -100,6 +100,7 @@ class Layout:
         self.blockages = []
         self.insts = {}
         self.pins = defaultdict(dict)
+        self.supplies = defaultdict(dict)
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
@@ -120,6 +121,9 @@ class Layout:
                         "box": (int(x0), int(y0), int(x1), int(y1)),
                         "orient": orient, "status": status, "dont_touch": touch == "1",
                     }
+                elif kind == "supply":
+                    inst, pin, net = fields[1:4]
+                    self.supplies[inst][pin] = net
                 elif kind == "pin":
                     inst, pin, direction, net, touch, members = fields[1:7]
                     self.pins[inst][pin] = {

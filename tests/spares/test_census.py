@@ -85,6 +85,10 @@ def write(path, insts, pins):
             handle.write("\t".join(["inst", name, inst["master"], inst["type"], str(x0), str(y0), str(x1),
                                     str(y1), inst["orient"], inst["status"], str(int(inst["dont_touch"])),
                                     "0"]) + "\n")
+        for name in insts:
+            if name.startswith("spare_"):
+                ground = "-" if insts[name].get("ground_open") else "VSS"
+                handle.write(f"supply\t{name}\tVDD\tVDD\nsupply\t{name}\tVSS\t{ground}\n")
         for name, entries in pins.items():
             for pin, entry in entries.items():
                 handle.write("\t".join(["pin", name, pin, entry["direction"], entry["net"],
@@ -164,6 +168,12 @@ def unfixed(layout):
     return insts, pins
 
 
+def ground_open(layout):
+    insts, pins = copy.deepcopy(layout)
+    insts["spare_g007_oai"]["ground_open"] = True
+    return insts, pins
+
+
 def main():
     good = build()
     cases = [
@@ -175,6 +185,7 @@ def main():
         ("tie net reaches logic", tie_reused(good), 1),
         ("flop clock on a clock net", clock_on_net(good), 1),
         ("cell no longer fixed", unfixed(good), 1),
+        ("ground pin open", ground_open(good), 1),
     ]
     failures = []
     with tempfile.TemporaryDirectory() as name:
