@@ -21,6 +21,18 @@ def census(args):
     def fail(message):
         failures.append(message)
 
+    # Cells that a metal-only change has taken keep their place and master,
+    # and their groups no longer count as complete
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                fields = line.split("#", 1)[0].split()
+                if fields:
+                    used.add(fields[0])
+    for name in sorted(used - set(start.insts)):
+        fail(f"{name}: listed as used, but not a spare of the start database")
+
     # Spares kept as created
     start_spares = {name for name in start.insts if name.startswith("spare_")}
     final_spares = {name for name in final.insts if name.startswith("spare_")}
@@ -39,7 +51,7 @@ def census(args):
             fail(f"{name}: placement status {after['status']}, not fixed")
         before_pins = {pin: (entry["net"], sorted(entry["members"])) for pin, entry in start.pins[name].items()}
         after_pins = {pin: (entry["net"], sorted(entry["members"])) for pin, entry in final.pins[name].items()}
-        if before_pins != after_pins:
+        if before_pins != after_pins and name not in used:
             fail(f"{name}: connections changed")
 
     # Groups complete, tied and open
@@ -52,7 +64,11 @@ def census(args):
         groups[parsed[0]][parsed[1]] = name
     mix = dict(GROUP)
     complete = {}
+    used_groups = set()
     for index, members in sorted(groups.items()):
+        if used & set(members.values()):
+            used_groups.add(index)
+            continue
         missing = [role for role in mix if role not in members]
         extra = [role for role in members if role not in mix]
         wrong = [role for role, name in members.items() if role in mix and final.insts[name]["master"] != mix[role]]
@@ -132,15 +148,22 @@ def census(args):
     flops_by_unit = [(unit_of(name), final.centre(name)) for name in logic
                      if unit_of(name) and FLOP.match(final.insts[name]["master"])]
     regions = Counter()
+    inventory = []
     for index, group in complete.items():
         around = Counter(unit for unit, (x, y) in flops_by_unit if reach(group, x, y) <= 150)
-        regions[around.most_common(1)[0][0] if around else "(none)"] += 1
+        region = around.most_common(1)[0][0] if around else "(none)"
+        regions[region] += 1
+        centres = [final.centre(name) for name in groups[index].values()]
+        x = sum(point[0] for point in centres) / len(centres)
+        y = sum(point[1] for point in centres) / len(centres)
+        inventory.append(f"  {index:5d} {x:8.1f} {y:8.1f}  {region}")
 
     kinds = Counter(final.insts[name]["master"] for name in final_spares)
     lines.append(f"spare census of {args.final_name} against {args.start_name}")
     lines.append("")
     lines.append(f"{'groups':<28} {len(groups):10d}")
     lines.append(f"{'complete groups':<28} {len(complete):10d}")
+    lines.append(f"{'groups in use':<28} {len(used_groups):10d}")
     lines.append(f"{'spare cells':<28} {len(final_spares):10d}")
     lines.append(f"{'spare area (um2)':<28} {spare_area:10.0f}")
     lines.append(f"{'cell area (um2)':<28} {cell_area:10.0f}")
@@ -158,6 +181,10 @@ def census(args):
     lines.append("groups by region (unit with most registers within 150 um)")
     for unit, count in sorted(regions.items(), key=lambda item: (-item[1], item[0])):
         lines.append(f"  {unit:<24} {count:6d}")
+    lines.append("")
+    lines.append("complete groups, centre in um")
+    lines.append(f"  {'group':>5} {'x':>8} {'y':>8}  region")
+    lines.extend(inventory)
     lines.append("")
     for message in failures[:50]:
         lines.append(f"FAIL {message}")
@@ -240,6 +267,7 @@ def main():
     census_parser.add_argument("start")
     census_parser.add_argument("final")
     census_parser.add_argument("--out")
+    census_parser.add_argument("--used")
     census_parser.add_argument("--start-name", default="the start database")
     census_parser.add_argument("--final-name", default="the final database")
     reach_parser = commands.add_parser("reach")

@@ -21,9 +21,9 @@ $(STAMPS)/spare_dump: $(BUILD_DIR)/final.odb FORCE
 $(SPARE_FINAL_DUMP): $(STAMPS)/spare_dump
 	$(call run,spare_dump,SPARE_ODB=$(BUILD_DIR)/final.odb SPARE_DUMP=$@ $(OPENROAD) flow/spare_dump.tcl)
 
-spare-census: $(SPARE_FINAL_DUMP) $(BUILD_DIR)/6_spares.odb
+spare-census: $(SPARE_FINAL_DUMP) $(BUILD_DIR)/6_spares.odb flow/spare_used.tsv
 	python3 flow/spare_census.py census $(BUILD_DIR)/6_spares.tsv $(SPARE_FINAL_DUMP) \
-	    --start-name 6_spares.odb --final-name final.odb --out $(REPORTS)/spare_census.rpt
+	    --used flow/spare_used.tsv --start-name 6_spares.odb --final-name final.odb --out $(REPORTS)/spare_census.rpt
 
 spare-reach: $(SPARE_FINAL_DUMP)
 	python3 flow/spare_census.py reach $(SPARE_FINAL_DUMP) --final-name final.odb --out $(REPORTS)/spare_reach.rpt

@@ -142,15 +142,24 @@ proc clock_source {net} {
     return $source
 }
 
+# Unused spare flops have their clock on a tie cell
+proc tied {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}}]
+}
+
 set flops 0
 set gated 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {[$master getName] eq "sg13g2_slgcp_1"} continue
-    if {[string match spare_* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
+    if {[string match spare_* [$inst getName]] && [tied [$clock_pin getNet]]} continue
     incr flops
     set net [$clock_pin getNet]
     if {$net eq "NULL"} continue

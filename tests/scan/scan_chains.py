@@ -70,6 +70,12 @@ def trace(cells, chains):
     return paths
 
 
+def idle_spares(cells):
+    ties = {pins.get('L_LO') for master, pins, *_ in cells.values() if master == 'sg13g2_tielo'}
+    return {name for name, (master, pins, *_) in cells.items()
+            if name.startswith('spare_') and master.startswith('sg13g2_sdfrbp') and pins.get('SCE') in ties}
+
+
 def shift_enable_faults(cells):
     # Every scan flop's SCE must hang on scan_en through buffers alone, which
     # is what lets the shift mode leave the D inputs untimed
@@ -77,10 +83,11 @@ def shift_enable_faults(cells):
     for name, (master, pins, *_) in cells.items():
         if is_pass(master):
             drivers[pins['X']] = pins['A']
-    # Spare flops hold SCE on a tie cell and are in no chain
+    # Unused spare flops hold SCE on a tie cell and are in no chain
     faults = []
+    idle = idle_spares(cells)
     for name, (master, pins, *_) in cells.items():
-        if not master.startswith('sg13g2_sdfrbp') or name.startswith('spare_'):
+        if not master.startswith('sg13g2_sdfrbp') or name in idle:
             continue
         net = pins['SCE']
         for _ in range(64):
@@ -129,8 +136,7 @@ def main():
         print(f'broken: SCD of {victim} moved from {old_net} to {new_net}')
 
     faults = shift_enable_faults(cells)
-    spares = sum(1 for name, (master, *_) in cells.items()
-                 if master.startswith('sg13g2_sdfrbp') and name.startswith('spare_'))
+    spares = len(idle_spares(cells))
     enables = sum(1 for master, *_ in cells.values() if master.startswith('sg13g2_sdfrbp')) - spares
     print(f'shift enable: {enables - len(faults)} of {enables} scan flops on scan_en, '
           f'{spares} spare flops left out')

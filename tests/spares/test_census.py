@@ -96,20 +96,25 @@ def write(path, insts, pins):
 
 
 class Arguments:
-    def __init__(self, start, final):
+    def __init__(self, start, final, used=None):
         self.start = start
         self.final = final
+        self.used = used
         self.out = None
         self.start_name = "start"
         self.final_name = "final"
 
 
-def census(folder, label, start, final):
+def census(folder, label, start, final, used=None):
     start_path = folder / f"{label}_start.tsv"
     final_path = folder / f"{label}_final.tsv"
     write(start_path, *start)
     write(final_path, *final)
-    return spare_census.census(Arguments(str(start_path), str(final_path)))
+    used_path = None
+    if used is not None:
+        used_path = folder / f"{label}_used.tsv"
+        used_path.write_text("".join(f"{name}  test change\n" for name in used))
+    return spare_census.census(Arguments(str(start_path), str(final_path), used_path and str(used_path)))
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -177,21 +182,23 @@ def ground_open(layout):
 def main():
     good = build()
     cases = [
-        ("unchanged", good, 0),
-        ("cell moved one site", moved(good), 1),
-        ("group removed", group_removed(good), 1),
-        ("gate resized", resized(good), 1),
-        ("output drives logic", output_used(good), 1),
-        ("tie net reaches logic", tie_reused(good), 1),
-        ("flop clock on a clock net", clock_on_net(good), 1),
-        ("cell no longer fixed", unfixed(good), 1),
-        ("ground pin open", ground_open(good), 1),
+        ("unchanged", good, 0, None),
+        ("output used and listed", output_used(good), 0, ["spare_g004_mux"]),
+        ("output used, another cell listed", output_used(good), 1, ["spare_g004_aoi"]),
+        ("cell moved one site", moved(good), 1, None),
+        ("group removed", group_removed(good), 1, None),
+        ("gate resized", resized(good), 1, None),
+        ("output drives logic", output_used(good), 1, None),
+        ("tie net reaches logic", tie_reused(good), 1, None),
+        ("flop clock on a clock net", clock_on_net(good), 1, None),
+        ("cell no longer fixed", unfixed(good), 1, None),
+        ("ground pin open", ground_open(good), 1, None),
     ]
     failures = []
     with tempfile.TemporaryDirectory() as name:
         folder = pathlib.Path(name)
-        for index, (label, final, expected) in enumerate(cases):
-            result = census(folder, f"case{index}", good, final)
+        for index, (label, final, expected, used) in enumerate(cases):
+            result = census(folder, f"case{index}", good, final, used)
             verdict = "pass" if result == expected else "WRONG"
             print(f"=== {label}: census exit {result}, expected {expected}: {verdict}")
             if result != expected:

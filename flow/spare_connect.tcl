@@ -1,0 +1,57 @@
+# ============================================================================
+# spare_connect.tcl : connect spare cell pins for a metal-only change
+# ============================================================================
+
+# Reads SPARE_EDITS, lines of "CELL PIN NET" (# starts a comment), applies
+# them to SPARE_INPUT_ODB and writes SPARE_OUTPUT_ODB. Routing the changed
+# nets is the caller's step.
+read_db $::env(SPARE_INPUT_ODB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# Spare gates, tie cells and tie nets are dont_touch, which refuses every
+# disconnect and connect (ODB-0369, ODB-0370, ODB-0372). Each is cleared for
+# the edit and set again after it.
+set handle [open $::env(SPARE_EDITS)]
+set edits 0
+while {[gets $handle line] >= 0} {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} continue
+    lassign $line cell_name pin_name net_name
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL" || ![string match spare_* $cell_name]} {
+        error "$cell_name: no spare cell of that name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "$cell_name/$pin_name: no such pin"
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "$cell_name/$pin_name: no net $net_name"
+    }
+
+    set old_net   [$iterm getNet]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {$old_net ne "NULL"} {
+        set net_held [$old_net isDoNotTouch]
+        $old_net setDoNotTouch 0
+        $iterm disconnect
+        $old_net setDoNotTouch $net_held
+    }
+    set new_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $new_held
+    $inst setDoNotTouch $inst_held
+    puts "spare edit: $cell_name/$pin_name to $net_name"
+    incr edits
+}
+close $handle
+
+write_db $::env(SPARE_OUTPUT_ODB)
+puts "spare edits: $edits"
