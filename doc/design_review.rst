@@ -10,7 +10,9 @@ Kokomo-SPP design review
 ===========
 
 The plan's design review against the requirements found the DR cases, and
-its second round the R2 cases; the plan was then fixed. Each finding is listed in the following table with its failing case, severity, fix
+its second round the R2 cases; the plan was then fixed. The SP cases come
+from a review of the spare cells (specification 13.1) by a reviewer who had
+no part in that plan, on the first build's spares and clock tree databases. Each finding is listed in the following table with its failing case, severity, fix
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME`` in ``tb/kokomo_spp_tb.sv``).
 
@@ -159,3 +161,84 @@ and the test or run that covers it. Bench runs are named by their plusargs
        the clock tree included; the sustained power needed is 42 to 58 mW,
        depending on the idle floor of 55 to 75 pJ per cycle
      - placed power from the three runs' activity
+   * - SP-1
+     - a metal-only change cannot move any spare pin: the database refuses
+       to disconnect or connect a pin of a dont_touch cell or net (ODB-0369,
+       ODB-0370, ODB-0372), and every tie net is dont_touch
+     - serious
+     - ``flow/spare_connect.tcl`` clears dont_touch on the cell, its tie net
+       and the new net for each edit and sets it again (specification 13.1,
+       step 2)
+     - rehearsal on a copy of the final database (not run yet)
+   * - SP-2
+     - after any use of a spare the census fails, since it cannot be told
+       which cells were used; its report had no group inventory
+     - serious
+     - cells taken by a change are listed in ``flow/spare_used.tsv`` and may
+       change their connections; the census prints every complete group
+       with its centre and region
+     - ``tests/spares/test_census.py`` (a listed use passes, an unlisted one
+       fails)
+   * - SP-3
+     - the reach target (six groups within 400 um) is missed by design within
+       2% of area, so ``make signoff`` always ends on the failed step
+       ``spare_reach``
+     - serious
+     - reach is a check of its own (``make spare-reach``), kept failing as a
+       listed miss with its figures (specification 13.1)
+     - ``make spare-reach``, listed in ``signoff/pending``
+   * - SP-4
+     - a new flop's nearest clock leaf is often full: 876 of 1,417 register
+       clock nets of the first build carry eight loads, and 12 focus
+       registers have no leaf of their own gate with room within 100 um, so
+       a new clock load breaks the fanout limit
+     - risk
+     - the change takes the nearest leaf of the same gate with fewer than
+       eight loads, at the wire and delay that costs (specification 13.1,
+       step 3); the tree still fills leaves to eight
+     - open: the rehearsal is to check ``max_fanout`` after the edit
+   * - SP-5
+     - sign-off may count the 240 spare flops as registers without a clock
+       (OpenSTA's check_setup lists exactly their clock pins)
+     - risk
+     - if sign-off rejects a correctly tied spare, a ``tool:`` row in
+       ``signoff/pending``
+     - ``signoff run --early`` on the first build's tree database, and the
+       release run
+   * - SP-6
+     - a spare input allows about 240 um of Metal2 and Metal3 under the
+       antenna rule, and the flow's antenna repair inserts diodes, which the
+       base layers forbid
+     - risk
+     - antennas of a metal-only change are repaired by changing layers
+       (specification 13.1, step 5)
+     - open: the rehearsal is to run ``check_antennas``
+   * - SP-7
+     - ``remove_buffers`` with a cell named in its argument removes a
+       dont_touch spare buffer
+     - minor
+     - the flow never calls ``remove_buffers``; the census reports a removed
+       spare
+     - ``tests/spares/test_census.py`` (group removed)
+   * - SP-8
+     - the router moves neighbouring wires, so "every other wire kept" cannot
+       be met
+     - minor
+     - the procedure allows it, since the base layers stay
+     - sign-off's ``frozen`` check of a change
+   * - SP-9
+     - the scan check and the power count dropped every cell named
+       ``spare_*``, so a spare flop that joins a chain or a clock would be
+       missed; the chain length lives in a build report
+     - minor
+     - only spare flops still on a tie cell are left out
+       (``tests/scan/scan_chains.py``, ``flow/power/power.tcl``); the chain
+       length change stays a step of the procedure
+     - ``make scan-shift-final`` and ``make views`` on the release
+   * - SP-10
+     - the group has no delay cell, so a flop added to a chain has little
+       to meet hold on its shift path
+     - risk
+     - hold of the new shift path is to be met with the group's buffer and
+       wire, at the fast corner with ``scan_en`` free
+     - open

@@ -691,23 +691,28 @@ Distance is Manhattan from the cell's centre to the farthest cell of the
 group, so that the whole group lies within it. Six groups hold the 8 flops and
 60 gates of a change. The last target needs about 160 groups (2.6% of the
 area) at the band edges beside the macro banks and is not met within 2%.
+It is checked apart from the census (``make spare-reach``), which prints the
+share of each unit's registers within reach.
 
 The spares are made by the flow step ``spares`` after scan stitching and
 before the clock tree, and later steps are kept from them as follows.
 
 - The legalizers of the clock tree, repair, eco and fill steps move no FIRM
   cell, and filler goes around them.
-- Gates, tie cells and tie nets are dont_touch, so repair and buffer removal
-  neither resize, buffer nor remove them. Their supply pins are connected
-  before dont_touch is set, since global connection skips dont_touch cells.
+- Gates, tie cells and tie nets are dont_touch, so repair neither resizes,
+  buffers nor removes them. Their supply pins are connected before
+  dont_touch is set, since global connection skips dont_touch cells. The
+  flow never calls ``remove_buffers``, which removes a dont_touch buffer
+  named in its argument.
 - Spare flops are not dont_touch, because a dont_touch flop stops the tree
   builder. With the clock tied and the output open they have no timing path,
   so neither repair nor the clock tree reaches them.
 - The census compares each spare's master, place, orientation, placement
-  status and every connection in the final database with the stage that
-  created them, and fails on any difference. It also fails on a missing or
-  incomplete group, a tie net that reaches another cell, and an output with
-  a load.
+  status, supplies and every connection in the final database with the
+  stage that created them, and fails on any difference. It also fails on a
+  missing or incomplete group, a tie net that reaches another cell, and an
+  output with a load. Cells listed in ``flow/spare_used.tsv`` may change
+  their connections, and their groups no longer count as complete.
 
 The clock report counts spare flops apart from its sinks, the scan check
 leaves them out of the shift-enable check, and the power reports give their
@@ -715,21 +720,33 @@ share of each run.
 
 A metal-only change follows these steps on the released database:
 
-1. Pick the nearest complete groups with ``make spare-census``'s inventory.
-2. Disconnect each used input from its tie net and connect it to the
-   function's nets, leaving unused inputs tied.
-3. Connect a spare flop's CLK to the nearest leaf net of the same gated
-   clock as the registers beside it in the function, its RESET_B to the
-   same reset net as those registers, and its SCE and SCD to the tie low net
-   unless it must join a chain. Up to 100 um of Metal2 or Metal3 to a
-   ``sg13g2_buf_8`` leaf adds about 20 fF, which delays that leaf's sinks by
-   roughly 10 ps and the new flop by 10 to 20 ps more at the slow corner.
+1. Pick the nearest complete groups from the census inventory
+   (``spare_census.rpt``), and list every cell taken in
+   ``flow/spare_used.tsv`` with the change.
+2. Connect the used pins with ``flow/spare_connect.tcl``, which clears
+   dont_touch on the cell, its tie net and the new net for each edit and
+   sets it again after. Unused inputs stay tied.
+3. Connect a spare flop's CLK to the nearest leaf net of the same clock
+   gate as the registers beside it in the function that has fewer than
+   eight loads, its RESET_B to the same reset net as those registers, and
+   its SCE and SCD to the tie low net unless it must join a chain. Up to
+   100 um of Metal2 or Metal3 to a ``sg13g2_buf_8`` leaf adds about 20 fF,
+   which delays that leaf's sinks by roughly 10 ps and the new flop by 10
+   to 20 ps more at the slow corner. Many leaves are full: on the first
+   build's tree, 876 of 1,417 register clock nets had eight loads, and 12
+   focus registers had no leaf of their own gate with room within 100 um.
 4. A flop that must join a chain takes the SCD of the chain's next flop and
-   gives that flop its Q, SCE goes to the nearest ``scan_en`` buffer, and the
-   chain length in the stitch report and the scan shift run grow by one.
-5. Route the changed nets incrementally, with every other wire kept, and
-   run sign-off with ``frozen`` keeping the base layers, pins and outline,
-   and ``equiv`` against the resynthesized RTL.
+   gives that flop its Q, SCE goes to the nearest ``scan_en`` buffer, and
+   the chain length given to the scan shift run grows by one. The group has
+   no delay cell, so hold on such a shift path rests on the spare buffer
+   and wire.
+5. Route the changed nets incrementally. The router may move neighbouring
+   wires, which the base layers allow. Antennas are repaired by changing
+   layers, since a diode is a base-layer change; the smallest spare input
+   allows about 240 um of Metal2 and Metal3.
+6. Run sign-off with ``frozen`` keeping the base layers, pins and outline,
+   and ``equiv`` against the resynthesized RTL, and the census with the
+   list of used cells.
 
 14. RTL freeze
 ==============
