@@ -2,9 +2,9 @@
 # spare_connect.tcl : connect spare cell pins for a metal-only change
 # ============================================================================
 
-# Reads SPARE_EDITS, lines of "CELL PIN NET" (# starts a comment), applies
-# them to SPARE_INPUT_ODB and writes SPARE_OUTPUT_ODB. Routing the changed
-# nets is the caller's step.
+# Reads SPARE_EDITS, lines of "CELL PIN NET" (# starts a comment, and a net
+# that does not exist is created), applies them to SPARE_INPUT_ODB and
+# writes SPARE_OUTPUT_ODB. Routing the changed nets is the caller's step.
 read_db $::env(SPARE_INPUT_ODB)
 set block [ord::get_db_block]
 
@@ -31,7 +31,8 @@ while {[gets $handle line] >= 0} {
     }
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-        error "$cell_name/$pin_name: no net $net_name"
+        set net [odb::dbNet_create $block $net_name]
+        puts "spare edit: new net $net_name"
     }
 
     set old_net   [$iterm getNet]

@@ -50,16 +50,16 @@ foreach command {set_driving_cell set_load set_timing_derate} {
 }
 set_propagated_clock [all_clocks]
 
-# The clock ports keep their driving cell while the model is written. An
-# ideal clock port gives the root buffer a sharp edge where the block, driven
-# as the SDC drives it, sees a 0.3 ns slew at the slow corner, and the
-# clock-to-output arcs then came out 85 ps early against flat timing. The
-# driver's own nominal delay, which the chip replaces with its own, is taken
-# off those arcs below.
+# The clock ports keep their driving cell and load while the model is
+# written. An ideal clock port gives the root buffer a sharp edge where the
+# block, driven as the SDC drives it, sees a 0.3 ns slew at the slow corner,
+# and the clock-to-output arcs then came out 85 ps early against flat timing.
+# The driver's own nominal delay, which the chip replaces with its own, is
+# taken off those arcs below, and the load off the clock pins' capacitance.
 set clock_drive_calls 0
 foreach call $port_calls {
     lassign $call command arguments
-    if {$command ne "set_driving_cell"} continue
+    if {$command ni {set_driving_cell set_load}} continue
     set ports {}
     foreach port [lindex $arguments end] {
         if {[get_full_name $port] in $view_clocks} {
@@ -67,42 +67,91 @@ foreach call $port_calls {
         }
     }
     if {[llength $ports] > 0} {
-        set_driving_cell {*}[lrange $arguments 0 end-1] $ports
-        incr clock_drive_calls
+        $command {*}[lrange $arguments 0 end-1] $ports
+        if {$command eq "set_driving_cell"} {
+            incr clock_drive_calls
+        }
     }
 }
 if {$clock_drive_calls == 0} {
     error "the SDC gives no driving cell for the clock ports $view_clocks"
 }
 
-# Earliest arrival at the loads of each clock port, by side and edge. The
-# port's own arrival stays at zero, so the driver's delay is read there.
-proc clock_pin_arrivals {} {
-    global view_clocks
+proc first_load {port_pin} {
+    set load ""
+    set connected [$port_pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set pin [$connected next]
+        if {$pin ne $port_pin} {
+            set load $pin
+            break
+        }
+    }
+    $connected finish
+    return $load
+}
+
+# A port load reaches a net's reduced parasitics only if it is set before
+# the net is first timed. The SDC's at_mean_arrival has timed the block, so
+# the parasitics are read again. write_timing_model sets the port loads aside
+# before it times the block, so the clock port nets are timed here, with
+# their load. Without both steps the clk net stayed 20 fF light and every clk
+# arc came out 34 ps short.
+read_view_spef $build_dir/final.spef $corner
+
+set clock_port_load {}
+foreach clock $view_clocks {
+    set port [get_ports $clock]
+    set load [sta::capacitance_sta_ui \
+        [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+    dict set clock_port_load $clock $load
+    set arrival [get_property [first_load [sta::get_port_pin $port]] arrival_max_rise]
+    puts [format "%-9s port load %.4f pF, %.4f ns at the first load" $clock $load $arrival]
+}
+
+# Delay of each input's driving cell into its net and pins as one lumped
+# load, and the arrival at its loads, by side and edge. The chip drives the
+# view's pin so, without the block's own port wire, which the flat timing and
+# the view's arcs both carry. Under lumped_cap every load of a net has the
+# same arrival. The arrivals are brought up to date first, because a port
+# pin's own arrival is not when it alone is asked for.
+proc port_driver_delays {} {
+    set_delay_calculator lumped_cap
+    sta::find_timing
+    set delays   {}
     set arrivals {}
-    foreach clock $view_clocks {
-        set port_pin  [sta::get_port_pin [get_ports $clock]]
-        set connected [$port_pin connected_pin_iterator]
-        while {[$connected has_next]} {
-            set pin [$connected next]
-            if {$pin eq $port_pin} continue
-            foreach side {min max} {
-                foreach edge {rise fall} {
-                    set arrival [get_property $pin arrival_${side}_$edge]
-                    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-                    if {![dict exists $arrivals $clock ${side}_$edge]
-                            || $arrival < [dict get $arrivals $clock ${side}_$edge]} {
-                        dict set arrivals $clock ${side}_$edge $arrival
-                    }
-                }
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        set port_pin [sta::get_port_pin $port]
+        set load     [first_load $port_pin]
+        if {$load eq ""} continue
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                set start   [get_property $port_pin arrival_${side}_$edge]
+                set arrival [get_property $load arrival_${side}_$edge]
+                if {![string is double -strict $start] || abs($start) > 1e6} continue
+                if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+                dict set delays   $name ${side}_$edge [expr {$arrival - $start}]
+                dict set arrivals $name ${side}_$edge $arrival
             }
         }
-        $connected finish
+    }
+    set_delay_calculator dmp_ceff_elmore
+    puts "driver delays of [dict size $delays] inputs"
+    return [list $delays $arrivals]
+}
+
+# Arrival at each clock port's loads, the clock edge plus its driver's delay
+proc clock_pin_arrivals {arrivals} {
+    global view_clocks
+    set clock_arrivals {}
+    foreach clock $view_clocks {
         if {![dict exists $arrivals $clock max_rise]} {
             error "no load on clock port $clock"
         }
+        dict set clock_arrivals $clock [dict get $arrivals $clock]
     }
-    return $arrivals
+    return $clock_arrivals
 }
 
 # ----------------------------------------------------------------------------
@@ -116,47 +165,25 @@ proc clock_pin_arrivals {} {
 # input's required time is taken twice, nominal without drive as the model
 # sees it, and as sign-off sees it, and the difference goes into the input's
 # setup and hold values.
-proc input_required_times {{after_driver 0}} {
+proc input_required_times {{drivers {}}} {
     set times {}
     foreach port [all_inputs] {
         set name [get_full_name $port]
         set pin  [sta::get_port_pin $port]
-        set loads {}
-        set connected [$pin connected_pin_iterator]
-        while {[$connected has_next]} {
-            set load [$connected next]
-            if {$load ne $pin} { lappend loads $load }
-        }
-        $connected finish
         foreach edge {rise fall} {
             foreach {check side} {setup max hold min} {
                 set slack   [get_property $pin slack_${side}_$edge]
                 set arrival [get_property $pin arrival_${side}_$edge]
                 if {![string is double -strict $slack] || abs($slack) > 1e6} continue
                 set required [expr {$side eq "max" ? $slack + $arrival : $arrival - $slack}]
-                if {$after_driver} {
-                    set required [expr {$required + [driver_delay $loads $side $edge $arrival]}]
+                if {[dict exists $drivers $name ${side}_$edge]} {
+                    set required [expr {$required + [dict get $drivers $name ${side}_$edge]}]
                 }
                 dict set times $name ${check}_$edge $required
             }
         }
     }
     return $times
-}
-
-# A port's arrival is taken before its driving cell, so the required time
-# there includes the driver's delay, which the chip's own driver replaces.
-# It is read at the earliest load.
-proc driver_delay {loads side edge port_arrival} {
-    set delay ""
-    foreach load $loads {
-        set arrival [get_property $load arrival_${side}_$edge]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-        if {$delay eq "" || $arrival - $port_arrival < $delay} {
-            set delay [expr {$arrival - $port_arrival}]
-        }
-    }
-    return [expr {$delay eq "" ? 0.0 : $delay}]
 }
 
 write_timing_model -library_name kokomo_spp_$corner -cell_name $top $raw_file
@@ -166,7 +193,7 @@ set_timing_derate -late  1.0
 set nominal_required [input_required_times]
 
 # Nominal delay of the clock ports' drivers, inside every clock-to-output arc
-set nominal_clock_pin [clock_pin_arrivals]
+set nominal_clock_pin [clock_pin_arrivals [lindex [port_driver_delays] 1]]
 foreach clock $view_clocks {
     puts [format "%-9s driver %.4f ns nominal, taken off its clock-to-output arcs" \
         $clock [dict get $nominal_clock_pin $clock max_rise]]
@@ -195,10 +222,14 @@ foreach call $port_calls {
         $command {*}[lrange $arguments 0 end-1] $ports
     }
 }
+read_view_spef $build_dir/final.spef $corner
 
-# The driver's delay at each clock port, which the chip replaces with its
-# own, is taken off the insertion and constraint values below.
-set clock_pin_arrival [clock_pin_arrivals]
+# A port's arrival is taken before its driving cell, so the required time
+# there includes the driver's delay, which the chip's own driver replaces.
+# The clock drivers' delay is taken off the insertion and constraint values
+# below.
+lassign [port_driver_delays] signoff_driver signoff_arrival
+set clock_pin_arrival [clock_pin_arrivals $signoff_arrival]
 foreach clock $view_clocks {
     puts [format "%-9s driver %.4f ns late" $clock [dict get $clock_pin_arrival $clock max_rise]]
 }
@@ -234,7 +265,7 @@ foreach clock $view_clocks {
     puts [format "%-9s mean %.4f ns, reference %s" $clock $mean [dict get $insertion $clock pin]]
 }
 
-set signoff_required [input_required_times 1]
+set signoff_required [input_required_times $signoff_driver]
 
 # Inputs bounded by set_max_delay -ignore_clock_latency (the resets, and a
 # scan input whose first flop is on the other clock) get a setup value
@@ -254,6 +285,33 @@ foreach path_end [find_timing_paths -from [all_inputs] -path_delay max \
 dict for {port bound} $bounded {
     puts [format "%-12s bounded at %.3f ns" $port $bound]
 }
+
+# Nominal arrival at each output with its port load, which the
+# clock-to-output arcs are matched to below. Read at the SDC's load, with
+# linear interpolation between 1 and 94 fF, write_timing_model's tables came
+# out up to 2 ps short of it.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+sta::find_timing
+set output_arrival {}
+set output_load    {}
+set output_spread  0.0
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set pin  [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+        set late  [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if {![string is double -strict $late] || abs($late) > 1e6} continue
+        dict set output_arrival $name $edge $late
+        set output_spread [expr {max($output_spread, $late - $early)}]
+    }
+    dict set output_load $name [sta::capacitance_sta_ui \
+        [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+}
+# One table serves both sides, so an output whose early path is shorter than
+# its late one is optimistic for hold in the view.
+puts [format "outputs: nominal early and late arrivals differ by up to %.1f ps" [expr {$output_spread * 1000}]]
 
 # ----------------------------------------------------------------------------
 # Post-processing
@@ -298,9 +356,21 @@ proc constraint_value {pin check edge clock_edge related value} {
     return [expr {$value + ($signoff - $clock_pin) - $nominal}]
 }
 
-# Clock-to-output arc without the clock port driver's nominal delay
+proc table_value {index values load} {
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Clock-to-output arc without the clock port driver's nominal delay, moved
+# to the output's nominal arrival at the pin's and port's load
 proc output_arc {group pin} {
-    global nominal_clock_pin shifted
+    global nominal_clock_pin output_arrival output_load pin_capacitance arc_moves shifted
     set text [join $group "\n"]
     if {![regexp {related_pin : "([^"]+)";} $text -> related]} {
         error "no related pin in a clock-to-output group of $pin"
@@ -310,17 +380,33 @@ proc output_arc {group pin} {
     }
     regexp {timing_type : (rising|falling)_edge;} $text -> clock_edge
     set driver [dict get $nominal_clock_pin $related max_[expr {$clock_edge eq "rising" ? "rise" : "fall"}]]
+    if {[dict exists $arc_moves $pin]} {
+        error "$pin has clock-to-output arcs from two clocks"
+    }
+    set load [expr {$pin_capacitance + [dict get $output_load $pin]}]
     set result {}
     set in_delay 0
+    set index {}
     foreach line $group {
         if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
             set in_delay [expr {$table in {cell_rise cell_fall}}]
+            set index {}
+        }
+        if {$in_delay && [regexp {^\s*index_1\("([^"]+)"\)} $line -> numbers]} {
+            set index [lmap number [split $numbers ,] {string trim $number}]
         }
         if {$in_delay && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
-            set values [lmap value [split $values ,] {
-                set delay [expr {$value - $driver}]
+            set edge [string range $table 5 end]
+            if {![dict exists $output_arrival $pin $edge]} {
+                error "no nominal $edge arrival at output $pin"
+            }
+            set values [split $values ,]
+            set move [expr {[dict get $output_arrival $pin $edge] - $driver - [table_value $index $values $load]}]
+            dict lappend arc_moves $pin $move
+            set values [lmap value $values {
+                set delay [expr {$value + $move}]
                 if {$delay <= 0} {
-                    error "clock-to-output arc of $pin is shorter than the clock driver ($value ns)"
+                    error "clock-to-output arc of $pin is not positive once moved ($value ns)"
                 }
                 format %.5f $delay
             }]
@@ -394,6 +480,9 @@ set out_lines {}
 set pin ""
 set depth 0
 set inserted {}
+set unloaded {}
+set arc_moves {}
+set pin_capacitance 0.0
 set area_set 0
 set changed 0
 set shifted 0
@@ -426,6 +515,13 @@ foreach line $raw_lines {
         set pin $name
         set pin_depth $depth
     }
+    if {$pin ne "" && [regexp {^(\s*capacitance : )([-0-9.eE+]+)(;.*)$} $line -> head value tail]} {
+        set pin_capacitance $value
+        if {[dict exists $clock_port_load $pin]} {
+            set line $head[format %.4f [expr {$value - [dict get $clock_port_load $pin]}]]$tail
+            lappend unloaded $pin
+        }
+    }
     incr depth $change
     if {$pin ne "" && $depth == $pin_depth} {
         if {[dict exists $insertion $pin]} {
@@ -446,12 +542,15 @@ if {$changed == 0} {
 if {$shifted == 0} {
     error "no clock-to-output arc in $raw_file"
 }
+set moves [concat {*}[dict values $arc_moves]]
+puts [format "clock-to-output arcs of %d outputs moved by %+.1f to %+.1f ps at the port load" \
+    [dict size $arc_moves] [expr {[tcl::mathfunc::min {*}$moves] * 1000}] [expr {[tcl::mathfunc::max {*}$moves] * 1000}]]
 if {!$area_set} {
     error "no area attribute in $raw_file"
 }
 foreach clock $view_clocks {
-    if {$clock ni $inserted} {
-        error "clock pin $clock not found in $raw_file"
+    if {$clock ni $inserted || $clock ni $unloaded} {
+        error "clock pin $clock or its capacitance not found in $raw_file"
     }
 }
 
@@ -478,8 +577,9 @@ set header [list \
     "   -ignore_clock_latency ([join [dict keys $bounded] {, }]) have a setup value" \
     "   without the capture latency, to be read with that bound. Delay arcs are" \
     "   nominal and take the chip's derate. Clock-to-output arcs are timed with" \
-    "   the clock port driven as the SDC drives it, less that driver's nominal" \
-    "   delay. Range over every sink:"]
+    "   the clock port driven and loaded as the SDC drives and loads it, less" \
+    "   that driver's nominal delay into a lumped load, and give the block's" \
+    "   nominal arrival at the SDC's port load. Range over every sink:"]
 foreach clock $view_clocks {
     if {![dict exists $sink_range $clock]} {
         lappend header [format "     %-9s not given by write_timing_model" $clock]
