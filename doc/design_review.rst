@@ -169,14 +169,18 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - ``flow/spare_connect.tcl`` clears dont_touch on the cell, its tie net
        and the new net for each edit and sets it again (specification 13.1,
        step 2)
-     - rehearsal on a copy of the final database (not run yet)
+     - rehearsal on a copy of F3's tree database: a spare flop clocked from
+       a leaf with seven loads, its Q into a spare NAND (three edits, not
+       routed); the census passes with the two cells listed and fails with
+       14 lines without the list
    * - SP-2
      - after any use of a spare the census fails, since it cannot be told
        which cells were used; its report had no group inventory
      - serious
      - cells taken by a change are listed in ``flow/spare_used.tsv`` and may
-       change their connections; the census prints every complete group
-       with its centre and region
+       change their connections, and with cells in use the cover and focus
+       bounds are printed, not judged; the census prints every complete
+       group with its centre and region
      - ``tests/spares/test_census.py`` (a listed use passes, an unlisted one
        fails)
    * - SP-3

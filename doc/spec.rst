@@ -712,7 +712,9 @@ before the clock tree, and later steps are kept from them as follows.
   stage that created them, and fails on any difference. It also fails on a
   missing or incomplete group, a tie net that reaches another cell, and an
   output with a load. Cells listed in ``flow/spare_used.tsv`` may change
-  their connections, and their groups no longer count as complete.
+  their connections, and their groups no longer count as complete. With
+  cells in use, the cover and focus bounds, which are the release's, are
+  printed but not judged.
 
 The clock report counts spare flops apart from its sinks, the scan check
 leaves them out of the shift-enable check, and the power reports give their

@@ -32,6 +32,7 @@ def census(args):
                     used.add(fields[0])
     for name in sorted(used - set(start.insts)):
         fail(f"{name}: listed as used, but not a spare of the start database")
+    used_indices = {parse_spare(name)[0] for name in used if parse_spare(name)}
 
     # Spares kept as created
     start_spares = {name for name in start.insts if name.startswith("spare_")}
@@ -49,8 +50,13 @@ def census(args):
             fail(f"{name}: supplies {final.supplies[name]}")
         if after["status"] not in ("FIRM", "LOCKED"):
             fail(f"{name}: placement status {after['status']}, not fixed")
-        before_pins = {pin: (entry["net"], sorted(entry["members"])) for pin, entry in start.pins[name].items()}
-        after_pins = {pin: (entry["net"], sorted(entry["members"])) for pin, entry in final.pins[name].items()}
+        # A used cell's siblings keep their nets, though their tie nets
+        # lose the loads that the change took
+        sibling = parse_spare(name) is not None and parse_spare(name)[0] in used_indices
+        before_pins = {pin: (entry["net"], [] if sibling else sorted(entry["members"]))
+                       for pin, entry in start.pins[name].items()}
+        after_pins = {pin: (entry["net"], [] if sibling else sorted(entry["members"]))
+                      for pin, entry in final.pins[name].items()}
         if before_pins != after_pins and name not in used:
             fail(f"{name}: connections changed")
 
@@ -121,7 +127,10 @@ def census(args):
         nearest = min((reach(group, x, y) for group in extremes), default=float("inf"))
         if nearest > worst_cover[0]:
             worst_cover = (nearest, name)
-    if worst_cover[0] > COVER_LIMIT:
+    # The placement bounds are the release's; after a change they are
+    # printed, since a used group no longer counts
+    judged = not used
+    if judged and worst_cover[0] > COVER_LIMIT:
         fail(f"cover: {worst_cover[1]} is {worst_cover[0]:.1f} um from its nearest complete group")
     focus_lines = []
     for label, pattern in {**FOCUS_SETS, **WATCH_SETS}.items():
@@ -133,7 +142,7 @@ def census(args):
         fewest = min(sum(1 for group in extremes if reach(group, *final.centre(name)) <= FOCUS_LIMIT)
                      for name in members)
         focus_lines.append(f"  {label:<16} {len(members):6d} {fewest:12d}")
-        if label in FOCUS_SETS and fewest < FOCUS_GROUPS:
+        if judged and label in FOCUS_SETS and fewest < FOCUS_GROUPS:
             fail(f"focus set {label}: a register has {fewest} complete groups within {FOCUS_LIMIT:.0f} um")
 
     # Area
@@ -164,6 +173,8 @@ def census(args):
     lines.append(f"{'groups':<28} {len(groups):10d}")
     lines.append(f"{'complete groups':<28} {len(complete):10d}")
     lines.append(f"{'groups in use':<28} {len(used_groups):10d}")
+    if not judged:
+        lines.append("cover and focus bounds not judged, because groups are in use")
     lines.append(f"{'spare cells':<28} {len(final_spares):10d}")
     lines.append(f"{'spare area (um2)':<28} {spare_area:10.0f}")
     lines.append(f"{'cell area (um2)':<28} {cell_area:10.0f}")
