@@ -911,3 +911,74 @@ Pin                     Edge    Layer    x (um)     y (um)
 ``pt_in_eop``           west    Metal3   0.36       945.42
 ``pt_in_sop``           west    Metal3   0.36       946.26
 ======================  ======  =======  =========  =========
+
+11. Spare cells
+===============
+
+The block carries 120 groups of spare cells in its base layers, so that a
+late change of function can be made in the metal layers alone. Each group
+holds two scan flops with reset (``sg13g2_sdfrbpq_1``), an inverter, a
+buffer, two NAND2, two NOR2, an XOR2, a MUX2, an A21OI and an O21AI, with
+one tie-high and three tie-low cells of its own. The inventory of the first
+build (F3, census of its spares stage) is given by kind in the following
+table.
+
+====================  =====
+Cell                  Count
+====================  =====
+``sg13g2_sdfrbpq_1``  240
+``sg13g2_inv_1``      120
+``sg13g2_buf_1``      120
+``sg13g2_nand2_1``    240
+``sg13g2_nor2_1``     240
+``sg13g2_xor2_1``     120
+``sg13g2_mux2_1``     120
+``sg13g2_a21oi_1``    120
+``sg13g2_o21ai_1``    120
+``sg13g2_tiehi``      120
+``sg13g2_tielo``      360
+====================  =====
+
+The groups take 29,829 um^2, about 1.9% of the standard-cell area. By the
+unit with most registers within 150 um of each group, they lie as given in
+the following table.
+
+====================  ======
+Region                Groups
+====================  ======
+``u_corner_turn``     20
+``u_accumulator``     19
+``u_recohere``        19
+``u_cross_spectral``  16
+``u_fft``             15
+``u_result_out``      9
+``u_moments``         7
+``u_ring_node``       6
+``u_passthrough``     2
+``u_tile_in``         1
+no register near      6
+====================  ======
+
+In F3's spares stage every logic cell has a complete group within 178 um
+(Manhattan, to the group's farthest cell), and every register of the ring node and register
+file, of the result output register and of the tile reader's framing has
+two within 100 um. Six groups, which hold the 8 flops and 60 gates of a
+small change, lie within 400 um of 88.7% of the logic cells of F3's tree
+database, and within 561 um of every one.
+
+Every input is tied to a tie cell of its own group, each tie cell driving at
+most eight inputs. Spare flops have D, SCD, SCE and CLK low and RESET_B
+high, so they never switch and belong to no scan chain, and every output is
+open. The cells are named ``spare_gNNN_ROLE`` and placed FIRM. Gates, tie
+cells and tie nets are dont_touch. The spares add leakage only, which the
+power reports give for each run.
+
+A metal-only change picks its groups from ``make spare-census``'s inventory
+and lists the cells it takes in ``flow/spare_used.tsv``. It connects them
+with ``flow/spare_connect.tcl``, which clears dont_touch around each edit,
+clocks a spare flop from the nearest leaf of the same clock gate that has
+fewer than eight loads, routes the changed nets incrementally and repairs
+antennas by changing layers. Sign-off then judges the change with
+``frozen`` (base layers, pins and outline kept) and ``equiv`` against the
+resynthesized RTL, and the census with the list of used cells. The full
+procedure is in section 13.1 of the specification.

@@ -58,6 +58,9 @@ L4     scratch      groute       .         .         .       .         .      . 
 F2     f6822e6      release      +0.529    0         +0.0604 0         0      2,499,640       release_f2.rst
 L5     7a5fb22      groute       .         .         .       .         .      .               release_f2.rst
 L6     c34d9ba      tree         +0.551    0         +0.080  .         .      .               release_f2.rst
+L7     scratch      groute       .         .         .       .         .      .               release_f3.rst
+L8     scratch      groute       +0.110    0         +0.063  0         .      .               release_f3.rst
+F3     be3f887      groute       +0.111    0         +0.040  0         .      .               release_f3.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -131,4 +134,11 @@ the tree step's hold margin to 0.12 ns and was stopped at global route;
 its figures are the tree step's, on placement parasitics, hold at the fast
 corner. L5 and L6 ran on commits of a scratch branch, which is not in this
 repository; each changed only the margin named.
+L7 and L8 ran the global-route stage of ``be3f887``'s forerunners on F2's
+tree database: L7 read the calibrated layer values for timing repair too
+and was stopped in its hold repair; L8 read them for slew repair only, as
+the flow does. F3 is ``make signoff`` in a fresh clone, begun on
+``b3ad5f8`` and advanced at stage boundaries, with spare cells and slew
+repair at global route; its row gives global route's own figures, since
+the run had not passed detailed routing at the end of the session.
 A dot means that the run gives no such figure.

@@ -1,0 +1,178 @@
+.. ==========================================================================
+.. release_f3.rst : spare cells and release 1.2 candidate
+.. ==========================================================================
+
+=====================================================================
+Run F3: spare cells, slew repair at global route; trials L7, L8
+=====================================================================
+
+1. Run
+======
+
+F3 is ``make signoff`` in a fresh clone of the repository with no build
+folder and an empty ``HOME``, started on commit ``b3ad5f8`` at 00:48 UTC on
+26 December with OpenROAD at its 8 threads. Make's stamps hash each stage's
+inputs, so a restarted run redoes only a stage whose inputs changed. It was
+restarted twice in the spares stage:
+
+- the stage failed at once, because ``flow/spares.tcl`` still called the
+  plan with a subcommand that the split of the census had removed (fixed
+  in ``b69a539``);
+- the stage was stopped after five minutes in its closing dump, which
+  listed the 100,000 pins of VDD or VSS for each supply pin of a spare
+  (fixed in ``6387e5b``, which also writes each spare's supply nets).
+
+The clone was then advanced at stage boundaries, before the stage that
+reads a changed file: to ``be3f887`` before global route (section 3), and
+to later commits whose changes touch no layout stage (census, views,
+documents). Synthesis through stitching equal F2's byte for byte
+(``6_stitch.odb`` compared). The stage times so far are given in the
+following table.
+
+=================  ========  ========
+Stage              F2 (s)    F3 (s)
+=================  ========  ========
+spares             .         13
+cts tree           595       546
+cts repair         165       146
+global route       938       4,117
+=================  ========  ========
+
+Global route took 69 minutes in its hold repair, 20 legalization rounds
+that ended with 2 hold buffers (F2: 10 rounds, 2 buffers), the slow hold
+repair already met in trials K3a, L3 and L5. The clock tree step's repair
+inserted 500 hold buffers (F2: 395).
+
+2. Spare cells
+==============
+
+The spares stage (``flow/spares.tcl``) reads the stitched placement, plans
+the groups with ``flow/spares.py``, places each cell FIRM on the free sites
+nearest its group's point and legalizes the functional cells under them
+aside. It placed 120 groups of 16 cells, 29,829 um^2 (1.99% of the stitched
+cell area), and moved the cells under them by 0.1 um on average and 22.3 um
+at most. The groups came from the plan's passes as given in the following
+table.
+
+===========================================  ======
+Pass                                         Groups
+===========================================  ======
+lattice, 160 um pitch                        76
+focus registers, two within 85 um            25
+logic over 180 um from a group               6
+registers short of six groups in 390 um      13
+===========================================  ======
+
+The census of the stage against itself reads all 120 groups complete, the
+worst logic cell 178.0 um from its nearest group, and two groups within
+100 um of every register of the register node (131), the result output
+register (34) and the tile framing (29). The moments' special-code
+registers span 1.6 mm and have none within 100 um at the worst.
+
+Six groups within 400 um of every logic cell is not met. Before the area
+cap was set, plans on F2's placement with strict reach needed 169 groups
+with a lattice pitch of 150 um and 186 with 170 um, 2.7 to 3.0% of the
+cell area, because the cells beside the macro banks and in the die corners
+see half a diamond or less. The flow's plan stops at 120 groups and spends
+the last 13 where registers lack most groups. On F3's tree database 88.7%
+of logic cells have six groups within 400 um, and the worst has its sixth
+at 561 um (``signoff/pending``, row ``spare_reach``).
+
+A first trial of the stage set dont_touch before connecting supplies, and
+global connection skips dont_touch cells, so every spare gate had VDD and
+VSS open. The census, once it read supplies, failed that database with one
+line per open cell (its first lines: ``FAIL spare_g000_aoi: supplies
+{'VSS': '-', 'VDD': '-'}``). The flow connects supplies first.
+
+Sign-off on F3's tree database with spares: ``signoff run --early`` passed
+lock, exceptions, constrained (19 of 19, 44,209 timed endpoints) and sdc,
+and ``--only structure,equiv`` passed structure (7 of 7) and equiv (6 of
+6), so the tied spares need no entry there.
+
+3. Slew repair before routing
+=============================
+
+F2's routed eco repaired 302 slew violations and inserted 124 buffers. A
+replay on F2's eco_clock2 database with its scaled extraction and
+``scan_en`` free gives exactly those 302 nets, 63 over the limit of 0.8 ns
+and 239 over the eco's 20% margin only. Their classes are given in the
+following table.
+
+==============================  ====  ========  ========
+Class                           Nets  Over 0.8  Margin
+==============================  ====  ========  ========
+functional, over 150 um         221   51        170
+placement and fanout buffers    57    7         50
+functional, up to 150 um        13    1         12
+``scan_en`` buffer tree         11    4         7
+==============================  ====  ========  ========
+
+Global route had held ``scan_en`` at 0 during its repair, so its tree was
+never seen there, and its estimate took the platform's layer values, whose
+Metal5 capacitance (0.086 fF/um) is under half the extracted 0.203 fF/um at
+the slow corner (a fit of 18,166 routed nets per layer). Long nets run on
+Metal5, so the routed slow slew of the 302 nets was 1.80 times the global
+route reading at the median (2.42 at the 90th percentile). With each layer
+scaled as sign-off scales the corner and Metal5 at 0.181 fF/um, the ratio
+falls to 1.06 (1.26). Global route now repairs slew on that calibrated
+reading with ``scan_en`` free and margins of 30% on slew and capacitance
+(``be3f887``); the eco's 20% and 30% stay for the new buffers' estimated
+nets.
+
+Trial L7 read the calibrated values for timing repair too, on F2's tree
+database. Its hold repair found 300 endpoints (WNS -0.051 ns) and was still
+in its first iteration after 14 minutes, as in L3, when it was stopped.
+Trial L8, with the calibrated reading for slew repair only, found 1,393
+slew violations, resized 889 cells, inserted 664 buffers (+0.4% area), left
+no setup violation and inserted 250 hold buffers; its timing ended at
++0.110 ns setup (slow) and +0.063 ns hold (fast) against F2's +0.112 and
++0.068. F3's global route found 1,404 slew violations and inserted 663
+buffers in 579 nets; its timing is given in the following table.
+
+=====================  ========  ========
+Global route, ns       F2        F3
+=====================  ========  ========
+setup, slow            +0.112    +0.111
+hold, slow             +0.240    +0.163
+setup, fast            +2.841    +2.894
+hold, fast             +0.068    +0.040
+overflow               0         0
+=====================  ========  ========
+
+4. View read-back
+=================
+
+The read-back's 44.8 ps on ``scan_in[0]`` came from the views. The path
+ends on a ``ring_clk`` flop under ``set_max_delay -ignore_clock_latency``,
+which drops the capture latency and keeps the launch latency, so an error
+in the view's ``clk`` latency shows there alone. That latency was 41.7 ps
+short: the SDC's mean-arrival budgets time the block while the SDC is read,
+so the port loads that ``flow/views_liberty.tcl`` set afterwards never
+reached the clock net (0.1815 pF timed, 0.2015 pF set), and the driver
+delay taken off the insertion was read at the loads, with 33.5 ps of the
+block's own port wire in it. The views now read the parasitics again after
+the port loads, keep the clock ports loaded while the model is written,
+take the driver delays into a lumped load as the chip drives the pin, and
+move the clock-to-output arcs to the nominal arrival at the port load
+(``a9a30ed``). Rebuilt on F2's final database in a scratch folder, the
+read-back differences are given in the following table.
+
+================  ====================  ===================
+Corner, check     F2's views (ps)       New views (ps)
+================  ====================  ===================
+slow, setup       +3.3 to +44.8         -0.5 to +0.1
+slow, hold        -37.8 to +3.8         -0.1 to +0.5
+fast, setup       up to +30.4           -0.2 to +0.1
+fast, hold        -26.6 to +2.7         0.0 to +0.2
+================  ====================  ===================
+
+The ``clk`` insertion at the slow corner becomes 1.820 to 2.012 ns (F2's
+views: 1.782 to 1.970 ns). The read-back covers the functional mode only.
+
+5. Not run
+==========
+
+At the end of this record's session F3 was in detailed routing. Its routed
+stages, the eco's slew count, the final census and reach, sign-off, the
+power runs and the project's scripts on a database with spares are not run
+yet, and nothing in this record is a release figure.
