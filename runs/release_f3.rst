@@ -74,7 +74,10 @@ cap was set, plans on F2's placement with strict reach needed 169 groups
 with a lattice pitch of 150 um and 186 with 170 um, 2.7 to 3.0% of the
 cell area, because the cells beside the macro banks and in the die corners
 see half a diamond or less. The flow's plan stops at 120 groups and spends
-the last 13 where registers lack most groups. On F3's tree database 88.7%
+the last 13 where registers lack most groups; on F2's placement its plan
+gives 89.1% of logic cells six groups within 400 um, the worst at 549 um. A
+variant that places the focus groups first and leaves out lattice points
+with a group within 100 um gave 89.0% and 549 um, and is not used. On F3's tree database 88.7%
 of logic cells have six groups within 400 um, and the worst has its sixth
 at 561 um (``signoff/pending``, row ``spare_reach``).
 
