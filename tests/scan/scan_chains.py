@@ -81,7 +81,8 @@ def shift_enable_faults(cells):
     # is what lets the shift mode leave the D inputs untimed
     drivers = {}
     for name, (master, pins, *_) in cells.items():
-        if is_pass(master):
+        # An unused spare buffer has its output open
+        if is_pass(master) and 'X' in pins:
             drivers[pins['X']] = pins['A']
     # Unused spare flops hold SCE on a tie cell and are in no chain
     faults = []
