@@ -963,8 +963,9 @@ In F3's spares stage every logic cell has a complete group within 178 um
 (Manhattan, to the group's farthest cell), and every register of the ring node and register
 file, of the result output register and of the tile reader's framing has
 two within 100 um. Six groups, which hold the 8 flops and 60 gates of a
-small change, lie within 400 um of 88.7% of the logic cells of F3's tree
-database, and within 561 um of every one.
+small change, lie within 400 um of 88.6% of the logic cells of F3's final
+database, and within 562 um of every one. The census of that database
+found every spare as its stage placed it.
 
 Every input is tied to a tie cell of its own group, each tie cell driving at
 most eight inputs. Spare flops have D, SCD, SCE and CLK low and RESET_B

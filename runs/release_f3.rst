@@ -36,6 +36,13 @@ spares             .         13
 cts tree           595       546
 cts repair         165       146
 global route       938       4,117
+route              2,383     2,512
+eco_edit           1,447     740
+eco_clock          795       860
+eco_clock2         823       813
+eco                2,452     1,658
+eco_setup          679       776
+final              164       126
 =================  ========  ========
 
 Global route took 69 minutes in its hold repair, 20 legalization rounds
@@ -142,6 +149,60 @@ hold, fast             +0.068    +0.040
 overflow               0         0
 =====================  ========  ========
 
+The routed stages are compared with F2's in the following table. Timing
+is the flow's own reading of the final database with sign-off's corner
+parasitics.
+
+==================================  ==========  ==========
+Figure                              F2          F3
+==================================  ==========  ==========
+eco slew violations repaired        302         17
+eco buffers for slew                124         16
+eco hold endpoints                  116         132
+eco hold cells                      86          93
+eco_setup hold top-up cells         0           2
+routed hold cells, total            86          95
+nets rerouted, eco                  2,094       653
+hold cells, final database          712         830
+clk tree cells, final database      2,186       2,132
+setup, slow (ns)                    +0.529      +0.542
+hold, slow (ns)                     +0.189      +0.187
+hold, fast (ns)                     +0.060      +0.061
+==================================  ==========  ==========
+
+The routed eco found 17 slew violations, under the target of 100, because
+global route had repaired the scan_en tree and the long nets on a reading
+close to the extraction.
+
+The census of the final database against the spares stage passed: all
+1,920 spare cells kept their master, place, orientation, placement status,
+supplies and connections, all 120 groups are complete, they take 1.89% of
+the final cell area, and the worst logic cell is 178.0 um from its nearest
+group. Reach on the final database: 88.6% of logic cells, the worst at
+561.2 um (``output20712``). The census failed on a copy of the final dump
+with group 17 taken out (17 lines, 16 of them ``removed``), as on the trial
+database with open supplies. The scan check on the final netlist found
+the four chains at 2,568 to 2,569 flops, 10,273 scan flops on
+``scan_en`` and 240 spare flops left out, after a fix for the spare
+buffer's open output (``tests/scan/scan_chains.py``); reset X passed on
+the final netlist.
+
+The clock report fails one of the project's bounds: ``clk`` flop skew at
+the slow corner is 0.603 ns (bound 0.5; F2 0.479), with the registers at
+1.742 to 2.562 ns and the SRAMs -0.399 to -0.131 ns from the mean. Every
+other bound passes (fast flop skew 0.282 ns, latest register 2.562 ns).
+The late registers are the sums of ``u_accumulator.g_pair[0]``
+(``save_sums``, ``hold_sums``) on the leaves ``gate_tree_19`` to
+``gate_tree_26`` of one clock gate, at 2.68 to 2.69 ns of late arrival with
+the derate. The first balance pass sized up 28 late-branch drivers and
+took the latest register from 2.658 to 2.566 ns, against F2's 2.612 to
+2.512, and padded the early ones up to 1.961 ns, so the window it could
+reach was 0.575 ns wide. F3 is therefore not a release; the fix belongs in
+the balance pass and needs the routed stages from eco_clock on again. The
+clock tree step and the legalization around the spares are the only
+differences ahead of it, and which of them made the branch late is not
+read yet.
+
 4. View read-back
 =================
 
@@ -172,10 +233,15 @@ fast, hold        -26.6 to +2.7         0.0 to +0.2
 The ``clk`` insertion at the slow corner becomes 1.820 to 2.012 ns (F2's
 views: 1.782 to 1.970 ns). The read-back covers the functional mode only.
 
+F3's routed layout, drawn from its GDS, is ``runs/release_f3.png``.
+
 5. Not run
 ==========
 
-At the end of this record's session F3 was in detailed routing. Its routed
-stages, the eco's slew count, the final census and reach, sign-off, the
-power runs and the project's scripts on a database with spares are not run
-yet, and nothing in this record is a release figure.
+F3 reached GDS at 04:41 UTC. Its ``make signoff`` then wrote the views
+(committed in ``b80b7ba``; LEF equal to release 1.0's) and ran the
+project's steps; its own whole sign-off run was stopped, and ``signoff run
+--release`` was run from the project's checkout on ``b80b7ba`` with the
+build folder linked to F3's (section 6). The power runs, grid current and
+the views read-back on F3's views had not finished at the end of the
+session. F3 is not a release because of its clock skew.

@@ -59,13 +59,17 @@ Closed in release 1.1: every target above but the synthesized-cell aim.
 Open:
 
 - Release 1.2 (spare cells, slew repair before routing, views timed with
-  their clock port loads): run F3 had passed global route at the end of
-  its first session (setup +0.111 ns slow, hold +0.040 ns fast, no
-  overflow); routing, sign-off, the census and the release run are to
-  come. On F2's final database the new views read back within 0.5 ps.
+  their clock port loads): run F3 reached GDS with the spares intact (census
+  SPARES PASS, 120 groups, 1.89% of the cell area, every logic cell within
+  178 um of a group), 17 slew repairs in the routed eco (F2: 302), 95
+  routed hold cells, 2,132 clk tree cells and setup +0.542 ns, hold +0.061
+  ns on the flow's reading, but its `clk` flop skew at the slow corner is
+  0.603 ns against the project's bound of 0.5 ns (late branch under one
+  accumulator clock gate), so it is not a release. On F2's final database
+  the new views read back within 0.5 ps.
 - Spare reach: six groups within 400 um of every logic cell needs about
-  160 groups against the area cap's 120; 88.7% of logic cells have them on
-  F3's tree database, the worst at 561 um (`signoff/pending`, row
+  160 groups against the area cap's 120; 88.6% of logic cells have them on
+  F3's final database, the worst at 561 um (`signoff/pending`, row
   `spare_reach`). `make signoff` fails its step `spare_reach` until then.
 - A metal-only change has been rehearsed as a netlist edit only (three
   edits on F3's tree database); many clock leaves are full at the fanout
