@@ -235,6 +235,38 @@ views: 1.782 to 1.970 ns). The read-back covers the functional mode only.
 
 F3's routed layout, drawn from its GDS, is ``runs/release_f3.png``.
 
+The power runs on F3's final netlist with its SPEF (``make views``) read
+POWER PASS with the figures of the following table.
+
+==============================  ==========  ==========
+Figure (mW)                     F2          F3
+==============================  ==========  ==========
+standard cells, sustained       81.072      81.471
+standard cells, half            44.944      45.200
+standard cells, idle            9.781       9.897
+idle / sustained                12.1%       12.1%
+half / sustained                55.4%       55.5%
+clock group, sustained / idle   13.604      13.574
+                                / 3.085     / 3.075
+clock network, sustained        32.447      32.416
+spare cells, each run           .           0.0003
+flops behind clock gates        99.4%       99.4%
+==============================  ==========  ==========
+
+6. Release run
+==============
+
+``signoff run signoff/kokomo_spp.toml --release`` ran from the project's
+checkout on ``b80b7ba`` with its build folder linked to F3's (1,850 s). It
+read SIGNOFF FAIL with 30 checks passed (frozen, levels and faults not
+applicable), among them rebuilt, structure, equiv, rtl, lvs (11 of 11),
+drc (no marker), antenna, electrical, slack, clocks and ir, and one failed:
+record, because ``runs/signoff.csv`` holds F2's figures (cell area 1.5861e+06
+against 1.5485e+06 recorded, excepted endpoints 10,085 against 10,089). Its
+figures: setup slack 0.54205 ns, hold slack 0.061339 ns, power 85.881 mW,
+wire length 4.818 m, 44,209 timed endpoints. F3's figures are not recorded,
+since F3 is not a release.
+
 5. Not run
 ==========
 
@@ -242,6 +274,6 @@ F3 reached GDS at 04:41 UTC. Its ``make signoff`` then wrote the views
 (committed in ``b80b7ba``; LEF equal to release 1.0's) and ran the
 project's steps; its own whole sign-off run was stopped, and ``signoff run
 --release`` was run from the project's checkout on ``b80b7ba`` with the
-build folder linked to F3's (section 6). The power runs, grid current and
-the views read-back on F3's views had not finished at the end of the
-session. F3 is not a release because of its clock skew.
+build folder linked to F3's (section 6). The grid current and the views
+read-back on F3's views had not finished at the end of the session. F3 is
+not a release because of its clock skew.

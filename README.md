@@ -62,8 +62,9 @@ Open:
   their clock port loads): run F3 reached GDS with the spares intact (census
   SPARES PASS, 120 groups, 1.89% of the cell area, every logic cell within
   178 um of a group), 17 slew repairs in the routed eco (F2: 302), 95
-  routed hold cells, 2,132 clk tree cells and setup +0.542 ns, hold +0.061
-  ns on the flow's reading, but its `clk` flop skew at the slow corner is
+  routed hold cells, 2,132 clk tree cells, 81.471 mW sustained (POWER
+  PASS), and a release run that passed every check but `record` (setup
+  +0.542 ns, hold +0.061 ns, LVS, DRC, equiv), but its `clk` flop skew at the slow corner is
   0.603 ns against the project's bound of 0.5 ns (late branch under one
   accumulator clock gate), so it is not a release. On F2's final database
   the new views read back within 0.5 ps.
