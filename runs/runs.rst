@@ -60,7 +60,7 @@ L5     7a5fb22      groute       .         .         .       .         .      . 
 L6     c34d9ba      tree         +0.551    0         +0.080  .         .      .               release_f2.rst
 L7     scratch      groute       .         .         .       .         .      .               release_f3.rst
 L8     scratch      groute       +0.110    0         +0.063  0         .      .               release_f3.rst
-F3     be3f887      groute       +0.111    0         +0.040  0         .      .               release_f3.rst
+F3     b80b7ba      release      +0.542    0         +0.0613 0         0      .               release_f3.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -139,6 +139,7 @@ tree database: L7 read the calibrated layer values for timing repair too
 and was stopped in its hold repair; L8 read them for slew repair only, as
 the flow does. F3 is ``make signoff`` in a fresh clone, begun on
 ``b3ad5f8`` and advanced at stage boundaries, with spare cells and slew
-repair at global route; its row gives global route's own figures, since
-the run had not passed detailed routing at the end of the session.
+repair at global route; its figures are its release run's, which failed
+only on the recorded figures, and F3 misses the project's clock skew
+bound, so it is not a release.
 A dot means that the run gives no such figure.
