@@ -156,6 +156,80 @@ proc shift_below {net delta} {
 # not reach them. Their drivers are sized up (size_late_branches); the nets
 # keep their extracted wires, and the arrivals are timed again.
 puts "late branch drivers sized up: [size_late_branches clk $window_top]"
+
+# size_late_branches keeps or undoes a round as a whole, by the latest
+# register of all. In F3 its second round sized the accumulator's
+# g_pair[0] hold gate driver (sg13g2_buf_8, 1,422 um of gate net) with two
+# cells of other branches, the latest register elsewhere came 6 ps later,
+# and all three were undone: the gate's branch stayed 0.08 ns late and set
+# the flop skew (0.603 ns against 0.5). Here each driver that the rounds
+# left is tried alone, and kept where the latest register below it comes
+# at least 5 ps earlier and no register anywhere comes later than before.
+proc size_late_singly {clock top {rounds 3}} {
+    set step_up {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set arrivals [sink_arrivals $clock]
+    set latest [latest_register $arrivals]
+    set kept 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set cells {}
+        dict for {iterm time} $arrivals {
+            if {$time <= $top} continue
+            set net [$iterm getNet]
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                if {![tree_cell $inst]} break
+                dict set cells [$inst getName] $inst
+                set input [$inst findITerm A]
+                if {$input eq "NULL"} {
+                    set input [$inst findITerm CLK]
+                }
+                set net [$input getNet]
+            }
+        }
+        set candidates {}
+        dict for {name inst} $cells {
+            if {![dict exists $step_up [[$inst getMaster] getName]]} continue
+            set net [tree_output $inst]
+            set upper 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [tree_cell [$load getInst]]} {
+                    set upper 1
+                }
+            }
+            if {!$upper} continue
+            lassign [sink_range $net $arrivals] low high macro
+            if {$macro || $high < 0 || $low <= $top} continue
+            lappend candidates [list $inst $high]
+        }
+        set round_kept 0
+        foreach entry [lsort -real -decreasing -index 1 $candidates] {
+            set inst [lindex $entry 0]
+            set net [tree_output $inst]
+            lassign [sink_range $net $arrivals] low high macro
+            if {$low <= $top} continue
+            set master [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster [dict get $step_up $master]]
+            set trial [sink_arrivals $clock]
+            set now [latest_register $trial]
+            lassign [sink_range $net $trial] new_low new_high new_macro
+            if {$new_high < $high - 0.005 && $now <= $latest + 0.001} {
+                puts [format "late branch of %s: %s %s to %s, latest below it %.3f to %.3f ns" \
+                          $clock [$inst getName] $master [dict get $step_up $master] $high $new_high]
+                set arrivals $trial
+                set latest $now
+                incr round_kept
+            } else {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+        }
+        incr kept $round_kept
+        if {$round_kept == 0} break
+    }
+    return $kept
+}
+puts "late branch drivers sized up alone: [size_late_singly clk $window_top]"
 set arrivals [sink_arrivals clk]
 
 # ----------------------------------------------------------------------------
@@ -330,14 +404,131 @@ set pad_driver sg13g2_buf_4
 set pad_delay  {sg13g2_buf_4 0.12 sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33
                 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_1 0.11}
 
-set early {}
-dict for {iterm time} $arrivals {
-    if {[dict exists $sram_pins $iterm]} continue
-    set need [expr {$window_bottom + 0.02 - $time}]
-    if {$need > $pad_threshold} {
-        dict lappend early [[$iterm getNet] getName] [list $iterm $need]
+# The floor of the pads follows the latest register: where the late
+# branches could not be brought into the window, a floor at the window's
+# bottom leaves the flop skew at their spread (F3: 0.603 ns against the
+# project's bound of 0.5). The floor is then raised to skew_goal under the
+# latest register expected. Registers within pad_threshold of the floor
+# stay as they are, so the flop skew expected is 0.48 ns, and 0.02 ns of
+# the bound is left to the later stages (F3's routed eco and eco_setup
+# moved the ends by 7 ps). On F3's eco_edit database a goal of 0.45 asked
+# for 82 pad cells and 0.47 for 32 (F3 had 20), against the project's cap
+# of 2,200 clock tree cells.
+set skew_goal 0.47
+lassign [flop_range] earliest latest
+set floor [expr {max($window_bottom, $latest - $skew_goal)}]
+puts [format "pad floor %.3f ns (window bottom %.3f, latest register %.3f)" $floor $window_bottom $latest]
+
+# Whole branches first: where every register below a tree cell comes under
+# the floor and no SRAM is below it, one chain ahead of that cell (below
+# it, for a clock gate, so that the chain switches only with its
+# registers) pads them all, and the chain may not take the branch's
+# latest register past 0.02 ns before the latest of all. Early siblings on
+# one net share a chain where they lie within branch_reach um of the first
+# and their needs differ by at most pad_group ns. The registers left are
+# padded below their leaves as before.
+set branch_cells 0
+set branch_chains 0
+proc chain_delay {cells} {
+    global pad_delay
+    set delay 0.0
+    foreach cell $cells {
+        set delay [expr {$delay + ($cell eq "sg13g2_buf_2" ? 0.14 : [dict get $pad_delay $cell])}]
+    }
+    return $delay
+}
+# One chain ahead of loads whose registers need at least need and may take
+# at most room: {cells delay}, or {} where no chain fits
+proc branch_chain {need room direct} {
+    set cells [chain_cells $need $direct]
+    if {[llength $cells] == 0} {
+        set cells [expr {$direct ? {sg13g2_buf_2} : {sg13g2_buf_1}}]
+    }
+    while {[llength $cells] > 1 && [chain_delay $cells] > $room} {
+        set cells [lrange $cells 0 end-1]
+    }
+    if {[chain_delay $cells] > $room} {
+        return {}
+    }
+    return [list $cells [chain_delay $cells]]
+}
+proc pad_branches {net} {
+    global arrivals floor latest branch_cells branch_chains dbu
+    set candidates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![tree_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+        set child [tree_output $inst]
+        if {$child eq "NULL"} continue
+        lassign [sink_range $child $arrivals] low high macro
+        if {$high < 0} continue
+        if {$macro || $high >= $floor - 0.01} {
+            pad_branches $child
+            continue
+        }
+        if {[gate_cell $inst]} {
+            # Below the gate, so that the chain switches with its registers
+            set loads {}
+            set direct 0
+            foreach load [$child getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                    if {![tree_cell [$load getInst]]} {
+                        set direct 1
+                    }
+                }
+            }
+            set chain [branch_chain [expr {$floor + 0.02 - $low}] [expr {$latest - 0.02 - $high}] $direct]
+            if {[llength $chain] == 0} {
+                pad_branches $child
+                continue
+            }
+            lassign $chain cells delay
+            shift_below $child $delay
+            incr branch_cells [insert_chain $loads $cells]
+            incr branch_chains
+            puts [format "branch pad below %s: %s, %.3f to %.3f ns" [$inst getName] $cells $low $high]
+            continue
+        }
+        lappend candidates [list $iterm $child $low $high]
+    }
+    global branch_reach pad_group
+    set candidates [lsort -real -index 2 $candidates]
+    while {[llength $candidates]} {
+        set first [lindex $candidates 0]
+        lassign [[lindex $first 0] getAvgXY] found seed_x seed_y
+        set group {}
+        set rest {}
+        foreach entry $candidates {
+            lassign [[lindex $entry 0] getAvgXY] found x y
+            if {[lindex $entry 2] - [lindex $first 2] <= $pad_group
+                && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $branch_reach} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set candidates $rest
+        set low  [lindex $group 0 2]
+        set high [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]]
+        set chain [branch_chain [expr {$floor + 0.02 - $low}] [expr {$latest - 0.02 - $high}] 0]
+        if {[llength $chain] == 0} {
+            foreach entry $group {
+                pad_branches [lindex $entry 1]
+            }
+            continue
+        }
+        lassign $chain cells delay
+        foreach entry $group {
+            shift_below [lindex $entry 1] $delay
+        }
+        incr branch_cells [insert_chain [lmap entry $group {lindex $entry 0}] $cells]
+        incr branch_chains
+        puts [format "branch pad on %s for %d cells: %s, %.3f to %.3f ns" [$net getName] [llength $group] $cells $low $high]
     }
 }
+set branch_reach 150.0
 
 # {{x y members} ...} of one leaf's early flops, each within reach of the first
 proc place_groups {members reach} {
@@ -366,6 +557,16 @@ set balance_count 0
 set padded 0
 set groups 0
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+pad_branches [[$block findBTerm clk] getNet]
+puts "branch pad cells: $branch_cells in $branch_chains chains"
+set early {}
+dict for {iterm time} $arrivals {
+    if {[dict exists $sram_pins $iterm]} continue
+    set need [expr {$floor + 0.02 - $time}]
+    if {$need > $pad_threshold} {
+        dict lappend early [[$iterm getNet] getName] [list $iterm $need]
+    }
+}
 dict for {net_name leaf_members} $early {
     foreach place [place_groups $leaf_members $pad_reach] {
         set members [lsort -real -index 1 [lindex $place 2]]
