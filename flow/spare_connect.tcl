@@ -4,7 +4,10 @@
 
 # Reads SPARE_EDITS, lines of "CELL PIN NET" (# starts a comment, and a net
 # that does not exist is created), applies them to SPARE_INPUT_ODB and
-# writes SPARE_OUTPUT_ODB. Routing the changed nets is the caller's step.
+# writes SPARE_OUTPUT_ODB, with the name of every net that lost or gained a
+# pin in SPARE_OUTPUT_ODB.nets, one a line. Routing those nets is the
+# caller's step (flow/spare_route.tcl): a tie net that lost a pin keeps its
+# wire to that pin until it is routed again.
 read_db $::env(SPARE_INPUT_ODB)
 set block [ord::get_db_block]
 
@@ -17,6 +20,7 @@ set block [ord::get_db_block]
 # the edit and set again after it.
 set handle [open $::env(SPARE_EDITS)]
 set edits 0
+set touched {}
 while {[gets $handle line] >= 0} {
     set line [string trim [regsub {#.*$} $line ""]]
     if {$line eq ""} continue
@@ -43,11 +47,13 @@ while {[gets $handle line] >= 0} {
         $old_net setDoNotTouch 0
         $iterm disconnect
         $old_net setDoNotTouch $net_held
+        dict set touched [$old_net getName] 1
     }
     set new_held [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $new_held
+    dict set touched $net_name 1
     $inst setDoNotTouch $inst_held
     puts "spare edit: $cell_name/$pin_name to $net_name"
     incr edits
@@ -55,4 +61,9 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 write_db $::env(SPARE_OUTPUT_ODB)
-puts "spare edits: $edits"
+set handle [open $::env(SPARE_OUTPUT_ODB).nets w]
+foreach name [dict keys $touched] {
+    puts $handle $name
+}
+close $handle
+puts "spare edits: $edits, nets touched: [dict size $touched]"
