@@ -172,7 +172,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - rehearsal on a copy of F3's tree database: a spare flop clocked from
        a leaf with seven loads, its Q into a spare NAND (three edits, not
        routed); the census passes with the two cells listed and fails with
-       14 lines without the list
+       14 lines without the list; run E1 on release 1.2's final database
+       (``make spare-change``): six edits routed, ``frozen`` passes
    * - SP-2
      - after any use of a spare the census fails, since it cannot be told
        which cells were used; its report had no group inventory
@@ -200,7 +201,9 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - the change takes the nearest leaf of the same gate with fewer than
        eight loads, at the wire and delay that costs (specification 13.1,
        step 3); the tree still fills leaves to eight
-     - open: the rehearsal is to check ``max_fanout`` after the edit
+     - ``flow/spare_route.tcl`` fails a change that puts more than eight
+       loads on a net: run E1 (five loads to six) passes, and its bad copy
+       (``tests/spares/fault_fanout_edits.txt``, a leaf of eight) fails
    * - SP-5
      - sign-off may count the 240 spare flops as registers without a clock
        (OpenSTA's check_setup lists exactly their clock pins)
@@ -216,7 +219,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - risk
      - antennas of a metal-only change are repaired by changing layers
        (specification 13.1, step 5)
-     - open: the rehearsal is to run ``check_antennas``
+     - ``flow/spare_route.tcl`` runs ``check_antennas`` and fails on a
+       violation: run E1 had none on its seven rerouted nets
    * - SP-7
      - ``remove_buffers`` with a cell named in its argument removes a
        dont_touch spare buffer
@@ -246,3 +250,13 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - hold of the new shift path is to be met with the group's buffer and
        wire, at the fast corner with ``scan_en`` free
      - open
+   * - SP-11
+     - a change that routes again only the nets on the used cells' pins
+       leaves a tie net that lost pins with its old wires on them: in the
+       first try of run E1 the tie-high net of group 82 lost three pins to
+       functional nets and was not rerouted
+     - serious
+     - ``flow/spare_connect.tcl`` writes every net that an edit touched and
+       ``flow/spare_route.tcl`` routes all of them again
+     - run E1: seven nets rerouted, the tie-high net among them, no router
+       violation

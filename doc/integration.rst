@@ -18,12 +18,14 @@ interface datasheet, and the processing in the Kokomo-SPP design
 specification. These notes give what the chip must provide around the
 block.
 
-These notes are for release 1.1. Every figure below comes from run F2
-(release 1.1: views of commit f6822e6, built by ``make signoff`` in a fresh
-clone, release run on the same commit), unless another run is named. F2 has
-a new clock tree and a new layout inside release 1.0's outline; its pins,
-LEF abstract and scan chain lengths are those of release 1.0 (R12), whose
-pins and LEF are R10's. The run table of the repository lists the runs.
+These notes are for release 1.2. Every figure below comes from run F5
+(release 1.2: ``make signoff`` in a fresh clone of commit 3d5918d, views
+committed in 8966d71, release run on be15a2b), unless another run is named.
+Release 1.2 adds 120 groups of spare cells (section 11) and a new layout
+inside release 1.0's outline; its pins, LEF abstract and scan chain lengths
+are those of release 1.0 (R12), whose pins and LEF are R10's. Release 1.1's
+figures were those of run F2. The run table of the repository lists the
+runs.
 
 2. Pins
 =======
@@ -114,8 +116,9 @@ and the reset states, all synchronized inside the block, so the chip needs
 no phase relation between the clocks in the functional mode. The ring clock
 drives only the ring node and its register copy, 87 flops and one scan
 lockup latch behind 20 buffers and 6 clock gates. ``clk`` drives 10,186
-flops and the seven SRAM macros behind 2,186 buffers and delay cells and 186
-clock gates (release 1.0: 3,454). In
+flops and the seven SRAM macros behind 2,146 buffers and delay cells and 186
+clock gates (release 1.1: 2,186; release 1.0: 3,454). The 240 spare flops
+have their clock pins tied low. In
 the shift mode both clocks must come from one tester source at 40 ns,
 because the scan chains cross from the ``ring_clk`` flops to the ``clk``
 flops through a lockup latch.
@@ -129,39 +132,43 @@ with derates of 0.95 (early) and 1.05 (late) on cell and net delays.
 The clock insertion delay from each clock pin to the block's clock sinks is
 given in the following table for the slow corner (1.08 V, 125 C) and the
 fast corner (1.32 V, -40 C, SRAM macros at -55 C). The figures are those of
-the project's clock report on F2's final database with its extracted
+the project's clock report on F5's final database with its extracted
 parasitics, read with sign-off's capacitance scale of each corner (1.12 slow,
 0.88 fast), over every flop, latch and SRAM clock pin.
 
 ==============  ======  ==========  ==========  ==========
 Clock           Corner  Min (ns)    Mean (ns)   Max (ns)
 ==============  ======  ==========  ==========  ==========
-``clk``         slow    1.801       2.153       2.465
-``clk``         fast    0.712       0.858       1.024
-``ring_clk``    slow    0.432       0.754       0.866
-``ring_clk``    fast    0.179       0.311       0.356
+``clk``         slow    1.747       2.145       2.464
+``clk``         fast    0.698       0.857       1.029
+``ring_clk``    slow    0.440       0.765       0.890
+``ring_clk``    fast    0.182       0.315       0.365
 ==============  ======  ==========  ==========  ==========
 
 The minimum of ``clk`` is at the clock pin of the SRAM macro
-``u_spectrum``; the earliest ``clk`` flop arrives at 1.986 ns at the slow
-corner. Before release 1.1 these notes gave R14's figures on the nominal
-reading of the SPEF: 2.274 to 2.920 ns for ``clk`` at the slow corner.
+``u_spectrum``; the earliest ``clk`` flop arrives at 1.985 ns at the slow
+corner, so the flops lie within 0.479 ns. Release 1.1 gave 1.801 to 2.465
+ns for ``clk`` at the slow corner (F2), and before release 1.1 these notes
+gave R14's figures on the nominal reading of the SPEF: 2.274 to 2.920 ns.
 
 The Liberty views of section 9 carry the insertion delay that the chip
 balances to: the clock arrival at the registers of the port paths, as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. Their
-values are given in the following table (release 1.0's: ``clk`` 2.339 to
-2.585 ns slow and 1.027 to 1.135 ns fast, ``ring_clk`` 0.690 to 0.763 ns
-slow and 0.291 to 0.322 ns fast). From release 1.1 the views are timed with
-each corner's scaled parasitics, as sign-off times the block.
+values are given in the following table (release 1.1's: ``clk`` 1.782 to
+1.970 ns slow and 0.709 to 0.784 ns fast, ``ring_clk`` 0.570 to 0.630 ns
+slow and 0.236 to 0.261 ns fast; release 1.0's: ``clk`` 2.339 to 2.585 ns
+slow and 1.027 to 1.135 ns fast). From release 1.1 the views are timed with
+each corner's scaled parasitics, as sign-off times the block, and from
+release 1.2 with the clock ports loaded as the chip loads them, which
+added about 40 ps to ``clk`` at the slow corner.
 
 ==============  ======  ==========  ==========
 Clock           Corner  Min (ns)    Max (ns)
 ==============  ======  ==========  ==========
-``clk``         slow    1.782       1.970
-``clk``         fast    0.709       0.784
-``ring_clk``    slow    0.570       0.630
-``ring_clk``    fast    0.236       0.261
+``clk``         slow    1.809       2.000
+``clk``         fast    0.733       0.810
+``ring_clk``    slow    0.597       0.660
+``ring_clk``    fast    0.245       0.271
 ==============  ======  ==========  ==========
 
 The port budgets of section 4 are counted from the clock arrival at the
@@ -282,7 +289,7 @@ VSS    0.089%     2.911% (34.9 mV)
 The block's power at the typical corner (1.20 V, 25 C) with ``clk`` at
 8.70 ns is given in the following table for the three testbench loads, each
 with pass-through traffic. The figures come from the power reports of
-section 9, written by ``make views`` on F2's final database and SPEF. The
+section 9, written by ``make views`` on F5's final database and SPEF. The
 SRAM macros have a typical power model only, so every figure that includes
 them is an estimate. The chip grid must be sized for the sustained
 load.
@@ -291,16 +298,17 @@ load.
 Load       Standard cells  SRAM macros     Total           Clock network
            (mW)            (mW, estimate)  (mW, estimate)  (mW)
 =========  ==============  ==============  ==============  ==============
-sustained  81.07           22.52           103.59          32.45
-half       44.94           6.66            51.61           18.34
-idle       9.78            0.002           9.78            4.30
+sustained  81.42           22.52           103.94          32.37
+half       45.15           6.66            51.81           18.26
+idle       9.84            0.002           9.85            4.24
 =========  ==============  ==============  ==============  ==============
 
-Idle and half-load standard-cell power are 12.1% and 55.4% of the sustained
+Idle and half-load standard-cell power are 12.1% and 55.5% of the sustained
 figure. The clock network (clock buffers and delay cells, clock gates, clock
-wires and the flops' clock pins) takes 44.0% of the idle standard-cell
-power. Release 1.0's figures were 91.70, 51.53 and 12.59 mW of standard
-cells, with a clock network of 42.75 mW sustained.
+wires and the flops' clock pins) takes 43.1% of the idle standard-cell
+power. The spare cells draw 0.0003 mW in each run. Release 1.1's figures
+were 81.07, 44.94 and 9.78 mW of standard cells (F2), and release 1.0's
+91.70, 51.53 and 12.59 mW, with a clock network of 42.75 mW sustained.
 
 7. Resets
 =========
@@ -364,8 +372,8 @@ Chain  Flops   Lockup latches
 
 In the shift mode both clocks run at 40 ns from one source, ``rst_n`` and
 ``ring_rst_n`` have no effect, and the pass-through outputs toggle with the
-chains. The shift simulation of F2's final netlist passes on all four
-chains.
+chains. The shift simulation of F5's final netlist passes on all four
+chains; the 240 spare flops are in no chain.
 
 8.3 SRAM test pins
 ------------------
@@ -412,15 +420,21 @@ and holds each port's slack to the block's flat timing within 50 ps and the
 LEF's pins to the RTL top's ports and edges.
 
 The clock-to-output arcs are written with the clock port driven by the
-SDC's driving cell, and that cell's nominal delay is taken off them, so the
-arcs hold the slew that a driven clock pin puts on the block's first clock
-buffer. From release 1.1 the Liberty views, the view SDCs and the flat
-timing of the check read each corner's parasitics with sign-off's
-capacitance scale. On F2's final database the check passes at both
-corners. The worst differences are +44.8 ps setup (``scan_in[0]``) and
--37.8 ps hold (``scan_en``) at the slow corner, and +30.4 ps setup
-(``scan_in[0]``) and -26.6 ps hold (``scan_en``) at the fast one (R14: +22.9
-and -14.8 ps slow, -16.8 and +15.2 ps fast).
+SDC's driving cell, and that cell's delay into the chip's lumped load is
+taken off them, so the arcs hold the slew that a driven clock pin puts on
+the block's first clock buffer. From release 1.1 the Liberty views, the
+view SDCs and the flat timing of the check read each corner's parasitics
+with sign-off's capacitance scale. On F5's final database the check passes
+at both corners, with worst differences of -0.6 ps setup
+(``m_result_tready``) and +0.6 ps hold (``s_tile_tvalid``) at the slow
+corner and -0.1 ps setup and +0.2 ps hold at the fast one. Release 1.1's
+views read back 44.8 ps apart at the slow corner, on ``scan_in[0]``: that
+path ends on a ``ring_clk`` flop under ``set_max_delay
+-ignore_clock_latency``, which keeps only the launch latency, and the
+views' ``clk`` latency was 41.7 ps short, because the port loads that the
+view script set after reading the SDC never reached the clock net. From
+release 1.2 the views read the parasitics again after the port loads and
+keep the clock ports loaded while the model is written.
 
 10. Pin list
 ============
@@ -919,8 +933,8 @@ The block carries 120 groups of spare cells in its base layers, so that a
 late change of function can be made in the metal layers alone. Each group
 holds two scan flops with reset (``sg13g2_sdfrbpq_1``), an inverter, a
 buffer, two NAND2, two NOR2, an XOR2, a MUX2, an A21OI and an O21AI, with
-one tie-high and three tie-low cells of its own. The inventory of the first
-build (F3, census of its spares stage) is given by kind in the following
+one tie-high and three tie-low cells of its own. The inventory of release
+1.2 (census of F5's final database) is given by kind in the following
 table.
 
 ====================  =====
@@ -959,13 +973,14 @@ Region                Groups
 no register near      6
 ====================  ======
 
-In F3's spares stage every logic cell has a complete group within 178 um
-(Manhattan, to the group's farthest cell), and every register of the ring node and register
-file, of the result output register and of the tile reader's framing has
-two within 100 um. Six groups, which hold the 8 flops and 60 gates of a
-small change, lie within 400 um of 88.6% of the logic cells of F3's final
-database, and within 562 um of every one. The census of that database
-found every spare as its stage placed it.
+In F5's final database every logic cell has a complete group within 178.0
+um (Manhattan, to the group's farthest cell), and every register of the
+ring node and register file, of the result output register and of the tile
+reader's framing has two within 100 um. Six groups, which hold the 8 flops
+and 60 gates of a small change, lie within 400 um of 88.6% of the logic
+cells, and within 562 um of every one; this misses the specification's
+400 um for every cell and stands as an open item of the release. The
+census of that database found every spare as its stage placed it.
 
 Every input is tied to a tie cell of its own group, each tie cell driving at
 most eight inputs. Spare flops have D, SCD, SCE and CLK low and RESET_B
@@ -974,12 +989,20 @@ open. The cells are named ``spare_gNNN_ROLE`` and placed FIRM. Gates, tie
 cells and tie nets are dont_touch. The spares add leakage only, which the
 power reports give for each run.
 
-A metal-only change picks its groups from ``make spare-census``'s inventory
-and lists the cells it takes in ``flow/spare_used.tsv``. It connects them
-with ``flow/spare_connect.tcl``, which clears dont_touch around each edit,
-clocks a spare flop from the nearest leaf of the same clock gate that has
-fewer than eight loads, routes the changed nets incrementally and repairs
-antennas by changing layers. Sign-off then judges the change with
-``frozen`` (base layers, pins and outline kept) and ``equiv`` against the
-resynthesized RTL, and the census with the list of used cells. The full
+A metal-only change picks its groups from ``make spare-census``'s inventory,
+writes its edits in ``flow/NAME_edits.txt`` and lists the cells it takes
+in ``flow/NAME_used.tsv``. ``make spare-change SPARE_CHANGE=NAME`` connects
+them with ``flow/spare_connect.tcl``, which clears dont_touch around each
+edit, routes again every net that an edit touched with
+``flow/spare_route.tcl`` (no cell may move, no antenna violation and no net
+over eight loads) and runs the census with the cells in use. A spare flop
+is clocked from the nearest leaf of the same clock gate that has fewer
+than eight loads, and antennas are repaired by changing layers. Sign-off then judges the change with
+``frozen`` (base layers, pins and outline kept, in
+``signoff/kokomo_spp_metal.toml``) and ``equiv`` against the resynthesized
+RTL, and the census with the list of used cells. Run E1 rehearsed such a
+change on release 1.2's final database: a spare flop and NAND beside the
+register file, six edits and seven rerouted nets, routed in about six
+minutes with no router or antenna violation, census and ``frozen``
+passing. The full
 procedure is in section 13.1 of the specification.

@@ -723,8 +723,10 @@ share of each run.
 A metal-only change follows these steps on the released database:
 
 1. Pick the nearest complete groups from the census inventory
-   (``spare_census.rpt``), and list every cell taken in
-   ``flow/spare_used.tsv`` with the change.
+   (``spare_census.rpt``), write the edits in ``flow/NAME_edits.txt`` and
+   list every cell taken in ``flow/NAME_used.tsv``; once the change is
+   released, its cells join ``flow/spare_used.tsv``, which the release
+   census reads.
 2. Connect the used pins with ``flow/spare_connect.tcl``, which clears
    dont_touch on the cell, its tie net and the new net for each edit and
    sets it again after. Unused inputs stay tied.
@@ -742,13 +744,19 @@ A metal-only change follows these steps on the released database:
    the chain length given to the scan shift run grows by one. The group has
    no delay cell, so hold on such a shift path rests on the spare buffer
    and wire.
-5. Route the changed nets incrementally. The router may move neighbouring
-   wires, which the base layers allow. Antennas are repaired by changing
-   layers, since a diode is a base-layer change; the smallest spare input
-   allows about 240 um of Metal2 and Metal3.
-6. Run sign-off with ``frozen`` keeping the base layers, pins and outline,
-   and ``equiv`` against the resynthesized RTL, and the census with the
-   list of used cells.
+5. Route again every net that an edit touched, the tie nets that lost
+   pins included (``flow/spare_route.tcl``). The router may move
+   neighbouring wires, which the base layers allow. The script fails on an
+   added, moved or resized cell, an antenna violation or a net over eight
+   loads. Antennas are repaired by changing layers, since a diode is a
+   base-layer change; the smallest spare input allows about 240 um of
+   Metal2 and Metal3. ``make spare-change SPARE_CHANGE=NAME`` runs steps 2
+   and 5 and the census on the edits in ``flow/NAME_edits.txt`` and the
+   cells in ``flow/NAME_used.tsv``.
+6. Run sign-off with ``frozen`` keeping the base layers, pins and outline
+   (``signoff/kokomo_spp_metal.toml`` with ``-D change=NAME``), ``equiv``
+   against the resynthesized RTL and the whole run on the changed
+   database, and the census with the list of used cells.
 
 14. RTL freeze
 ==============

@@ -61,6 +61,9 @@ L6     c34d9ba      tree         +0.551    0         +0.080  .         .      . 
 L7     scratch      groute       .         .         .       .         .      .               release_f3.rst
 L8     scratch      groute       +0.110    0         +0.063  0         .      .               release_f3.rst
 F3     b80b7ba      release      +0.542    0         +0.0613 0         0      .               release_f3.rst
+F4     3d5918d      eco_clock    .         .         .       .         .      .               release_f5.rst
+F5     be15a2b      release      +0.539    0         +0.0605 0         0      2,536,982       release_f5.rst
+E1     dd55043      metal eco    .         .         .       .         0      .               release_f5.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -142,4 +145,11 @@ the flow does. F3 is ``make signoff`` in a fresh clone, begun on
 repair at global route; its figures are its release run's, which failed
 only on the recorded figures, and F3 misses the project's clock skew
 bound, so it is not a release.
+F4 reran F3's build from the eco_clock stage with the clock balance of
+``3d5918d`` and was lost with its machine after that stage. F5 is ``make
+signoff`` in a fresh clone of ``3d5918d``, not advanced; its views are
+committed in ``8966d71``, its figures recorded and its release run made on
+``be15a2b``, and its area is OpenROAD's design area of the final database.
+E1 rehearsed a metal-only change on F5's final database (``make
+spare-change``); its DRC figure is the detailed router's.
 A dot means that the run gives no such figure.

@@ -19,6 +19,18 @@ change = "spare_rehearsal"
 synth = "build/kokomo_spp/synth.v"
 odb   = "build/kokomo_spp/$change/final.odb"
 
+# The macros, as in signoff/kokomo_spp.toml, since a change reads the same
+# layout.
+# Liberty from the PDK: the platform's copies give A_DOUT a max_capacitance
+# of 6.4e-14 pF where the PDK's give 0.064 pF, and are otherwise the same.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
 [frozen]
 start  = "build/kokomo_spp/final.odb"
 keep   = ["base_layers", "pins", "outline"]
