@@ -2,8 +2,9 @@
 # spare_connect.tcl : connect spare cell pins for a metal-only change
 # ============================================================================
 
-# Reads SPARE_EDITS, lines of "CELL PIN NET" (# starts a comment, and a net
-# that does not exist is created), applies them to SPARE_INPUT_ODB and
+# Reads SPARE_EDITS, lines of "CELL PIN NET" (# starts a comment, a net
+# that does not exist is created, and CELL may be a spare or a functional
+# cell), applies them to SPARE_INPUT_ODB and
 # writes SPARE_OUTPUT_ODB, with the name of every net that lost or gained a
 # pin in SPARE_OUTPUT_ODB.nets, one a line. Routing those nets is the
 # caller's step (flow/spare_route.tcl): a tie net that lost a pin keeps its
@@ -26,8 +27,14 @@ while {[gets $handle line] >= 0} {
     if {$line eq ""} continue
     lassign $line cell_name pin_name net_name
     set inst [$block findInst $cell_name]
-    if {$inst eq "NULL" || ![string match spare_* $cell_name]} {
-        error "$cell_name: no spare cell of that name"
+    if {$inst eq "NULL"} {
+        error "$cell_name: no cell of that name"
+    }
+    # A change also moves pins of functional cells onto the spares' nets,
+    # such as the input that takes the new logic's output, or the scan
+    # input of the flop after a spare flop in a chain.
+    if {![string match spare_* $cell_name]} {
+        puts "spare edit: $cell_name is a functional cell"
     }
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} {

@@ -30,7 +30,8 @@ spare-reach: $(SPARE_FINAL_DUMP)
 
 # A metal-only change on the final database (specification, section 13.1):
 # the edits of SPARE_CHANGE connect its spare cells, the nets on them are
-# routed again, and the census reads the result with the cells in use.
+# routed again, the census reads the result with the cells in use, and the
+# changed database is extracted and timed.
 # Sign-off of the change: signoff/kokomo_spp_metal.toml with -D
 # change=$(SPARE_CHANGE).
 SPARE_CHANGE     ?= spare_rehearsal
@@ -53,3 +54,10 @@ spare-change:
 	python3 flow/spare_census.py census $(BUILD_DIR)/6_spares.tsv $(SPARE_CHANGE_DIR)/final_spares.tsv \
 	    --used flow/$(SPARE_CHANGE)_used.tsv --start-name 6_spares.odb --final-name $(SPARE_CHANGE)/final.odb \
 	    --out $(SPARE_CHANGE_DIR)/reports/spare_census.rpt
+	EXTRACT_ODB=$(SPARE_CHANGE_DIR)/final.odb EXTRACT_SPEF=$(SPARE_CHANGE_DIR)/final.spef \
+	    $(OPENROAD) flow/extract.tcl > $(SPARE_CHANGE_DIR)/logs/extract.log 2>&1
+	SPARE_ODB=$(SPARE_CHANGE_DIR)/final.odb SPARE_SPEF=$(SPARE_CHANGE_DIR)/final.spef \
+	    SPARE_USED=flow/$(SPARE_CHANGE)_used.tsv SPARE_REPORT_DIR=$(SPARE_CHANGE_DIR)/reports \
+	    $(OPENROAD) flow/spare_timing.tcl > $(SPARE_CHANGE_DIR)/logs/timing.log 2>&1 \
+	    || { tail -30 $(SPARE_CHANGE_DIR)/logs/timing.log; exit 1; }
+	tail -40 $(SPARE_CHANGE_DIR)/logs/timing.log
