@@ -249,7 +249,10 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - risk
      - hold of the new shift path is to be met with the group's buffer and
        wire, at the fast corner with ``scan_en`` free
-     - open
+     - run E2: a spare flop put into chain 3 between two configuration
+       registers holds +0.222 ns in and +0.169 ns out at the fast corner
+       with no delay cell, and the shift simulation passes with the chain
+       at 2,569
    * - SP-11
      - a change that routes again only the nets on the used cells' pins
        leaves a tie net that lost pins with its old wires on them: in the
@@ -260,3 +263,13 @@ and the test or run that covers it. Bench runs are named by their plusargs
        ``flow/spare_route.tcl`` routes all of them again
      - run E1: seven nets rerouted, the tie-high net among them, no router
        violation
+   * - SP-12
+     - ``flow/spare_connect.tcl`` refused to edit a pin of any cell not
+       named ``spare_*``, so no change could drive an existing input from a
+       spare's output or put a spare flop into a chain (found while planning
+       run E2)
+     - serious
+     - the script edits any cell and names each functional cell that it
+       edits
+     - run E2: the scan input of ``u_regs.cfg_blocks[1]`` moved to the
+       spare flop's output

@@ -1000,9 +1000,12 @@ is clocked from the nearest leaf of the same clock gate that has fewer
 than eight loads, and antennas are repaired by changing layers. Sign-off then judges the change with
 ``frozen`` (base layers, pins and outline kept, in
 ``signoff/kokomo_spp_metal.toml``) and ``equiv`` against the resynthesized
-RTL, and the census with the list of used cells. Run E1 rehearsed such a
-change on release 1.2's final database: a spare flop and NAND beside the
-register file, six edits and seven rerouted nets, routed in about six
-minutes with no router or antenna violation, census and ``frozen``
-passing. The full
+RTL, and the census with the list of used cells. Runs E1 and E2 rehearsed
+such changes on release 1.2's final database: a spare flop and NAND beside
+the register file, and a spare flop put into scan chain 3 (which grows to
+2,569 flops). Each made six edits and rerouted seven nets in under six
+minutes with no router or antenna violation, no cell moved, census and
+``frozen`` passing, and the design's slack unchanged; the chain flop holds
++0.169 ns at the fast corner without a delay cell, and the shift
+simulation passes. The full
 procedure is in section 13.1 of the specification.

@@ -729,7 +729,10 @@ A metal-only change follows these steps on the released database:
    census reads.
 2. Connect the used pins with ``flow/spare_connect.tcl``, which clears
    dont_touch on the cell, its tie net and the new net for each edit and
-   sets it again after. Unused inputs stay tied.
+   sets it again after. An edit may also move a functional cell's input
+   onto a spare's output, such as the input that takes the new logic or
+   the scan input after a new chain flop; the script names each such edit.
+   Unused inputs stay tied.
 3. Connect a spare flop's CLK to the nearest leaf net of the same clock
    gate as the registers beside it in the function that has fewer than
    eight loads, its RESET_B to the same reset net as those registers, and
@@ -751,9 +754,12 @@ A metal-only change follows these steps on the released database:
    loads. Antennas are repaired by changing layers, since a diode is a
    base-layer change; the smallest spare input allows about 240 um of
    Metal2 and Metal3. ``make spare-change SPARE_CHANGE=NAME`` runs steps 2
-   and 5 and the census on the edits in ``flow/NAME_edits.txt`` and the
-   cells in ``flow/NAME_used.tsv``.
-6. Run sign-off with ``frozen`` keeping the base layers, pins and outline
+   and 5, the census and the timing of step 6 on the edits in
+   ``flow/NAME_edits.txt`` and the cells in ``flow/NAME_used.tsv``.
+6. Time the changed database (``flow/spare_timing.tcl``: the design and
+   the paths through the used cells, setup and hold with ``scan_en`` at 0
+   and hold with it free). Run sign-off with ``frozen`` keeping the base
+   layers, pins and outline
    (``signoff/kokomo_spp_metal.toml`` with ``-D change=NAME``), ``equiv``
    against the resynthesized RTL and the whole run on the changed
    database, and the census with the list of used cells.

@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. release_f5.rst : release 1.2 built from a fresh clone; runs F4 and E1
+.. release_f5.rst : release 1.2 built from a fresh clone; runs F4, E1, E2
 .. ==========================================================================
 
-=================================================================
-Run F5: release 1.2 from a fresh clone; rehearsal F4, change E1
-=================================================================
+=====================================================================
+Run F5: release 1.2 from a fresh clone; rehearsal F4, changes E1, E2
+=====================================================================
 
 1. Runs
 =======
@@ -236,8 +236,8 @@ Clock           Corner  Min (ns)    Max (ns)
 ``ring_clk``    fast    0.245       0.271
 ==============  ======  ==========  ==========
 
-7. Metal-only change E1
-=======================
+7. Metal-only changes E1 and E2
+===============================
 
 E1 rehearsed a metal-only change on F5's final database with ``make
 spare-change`` (commit ``dd55043``): a new state bit beside the register
@@ -266,9 +266,34 @@ eight loads (``tests/spares/fault_fanout_edits.txt``), routed clean but
 ended with ``fanout: u_regs.malformed_clk has 9 loads`` and ``spare route:
 FAIL`` (exit status 1).
 
-E1 was not timed, and sign-off was run on it for ``frozen`` alone;
-``equiv`` of a change needs the change's resynthesized RTL, which a
-rehearsal of an unobserved bit does not have.
+E1 was then extracted and timed with ``flow/spare_timing.tcl`` (added
+after it to ``make spare-change``): the design reads +0.539 ns setup
+(slow) and +0.061 ns hold (fast), as the release, and the paths through the
+new cells +7.41 ns setup at the slow corner and +0.248 ns hold at the fast
+one. Sign-off was run on E1 for ``frozen`` alone; ``equiv`` of a change
+needs the change's resynthesized RTL, which a rehearsal of an unobserved bit
+does not have.
+
+E2 rehearsed a change that puts a spare flop into a scan chain (design
+review, SP-10), on the same final database with ``make spare-change
+SPARE_CHANGE=spare_chain``: ``spare_g082_flop1`` takes the scan input of
+``u_regs.cfg_blocks[1]`` (the output of ``cfg_blocks[2]``) and gives that
+flop its output, with the clock leaf and reset of E1. It needs an edit of a
+functional cell's pin, which ``flow/spare_connect.tcl`` refused until then
+(design review, SP-12); it now allows such edits and names them. Its first
+try took the scan enable of the two registers, ``net5330``, which already
+had eight loads: the route script ended with ``fanout: net5330 has 9
+loads`` and ``spare route: FAIL``. With ``net5349`` (four loads, its driver
+28 um away) the seven touched nets routed in 2 minutes 45 seconds with no
+router or antenna violation and no cell moved, the census passed with the
+cell in use, ``frozen`` passed, and the timing script read hold +0.222 ns
+into the spare flop's scan input and +0.169 ns from its output at the fast
+corner with ``scan_en`` free, so hold is met without a delay cell. The
+shift simulation of E2's netlist (``tests/scan/run_shift.sh``, with the
+stitch report's length of chain 3 raised from 2,568 to 2,569 as the
+procedure asks) traced chain 3 with 2,569 flops, 10,274 scan flops on
+``scan_en`` and 239 spare flops left out, and passed on all four chains;
+its broken copy failed on chain 1 as it should.
 
 8. Release run
 ==============
@@ -355,5 +380,5 @@ check rests 26 of 33,233 compare points on random cycles.
 
 Sign-off's whole run was not repeated on the clone's own checkout after the
 views were committed; the release run above is the sign-off of release 1.2.
-E1 was timed by no tool. The hold of a spare flop that joins a scan chain
-(design review, SP-10) has not been rehearsed.
+Neither E1 nor E2 had sign-off's whole run or ``equiv``; each was judged
+by the project's route, census and timing scripts and by ``frozen``.

@@ -63,7 +63,8 @@ L8     scratch      groute       +0.110    0         +0.063  0         .      . 
 F3     b80b7ba      release      +0.542    0         +0.0613 0         0      .               release_f3.rst
 F4     3d5918d      eco_clock    .         .         .       .         .      .               release_f5.rst
 F5     be15a2b      release      +0.539    0         +0.0605 0         0      2,536,982       release_f5.rst
-E1     dd55043      metal eco    .         .         .       .         0      .               release_f5.rst
+E1     dd55043      metal eco    +0.539    0         +0.061  .         0      .               release_f5.rst
+E2     bf00cb9      metal eco    +0.539    0         +0.061  .         0      .               release_f5.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -150,6 +151,11 @@ F4 reran F3's build from the eco_clock stage with the clock balance of
 signoff`` in a fresh clone of ``3d5918d``, not advanced; its views are
 committed in ``8966d71``, its figures recorded and its release run made on
 ``be15a2b``, and its area is OpenROAD's design area of the final database.
-E1 rehearsed a metal-only change on F5's final database (``make
-spare-change``); its DRC figure is the detailed router's.
+E1 and E2 rehearsed metal-only changes on F5's final database (``make
+spare-change``): a new state bit, and a spare flop put into a scan chain.
+Their slacks are ``flow/spare_timing.tcl``'s on their own extraction, hold
+at the fast corner; their DRC figure is the detailed router's. E1 was
+routed with the scripts of ``dd55043`` and timed with those of
+``bf00cb9``, on which E2 ran; ``bf00cb9`` lets an edit move a functional
+cell's pin.
 A dot means that the run gives no such figure.

@@ -64,10 +64,10 @@ Open:
   signoff` ends on its failed step `spare_reach`.
 - Synthesized cells stay at 91,064 against the aim of 80,000 (row
   `logic_cells`).
-- A metal-only change has been rehearsed on the release (run E1: a spare
-  flop and NAND connected, routed and held by sign-off's `frozen`), but not
-  timed; a spare flop that joins a scan chain has no delay cell for its
-  hold (design review, SP-10).
+- Metal-only changes have been rehearsed on the release (runs E1 and E2:
+  a new state bit, and a spare flop put into a scan chain; routed, timed,
+  census and sign-off's `frozen` passing), but neither had sign-off's
+  whole run or `equiv`.
 - Global route takes 45 minutes of F5's 129 to GDS, most of it in a hold
   repair that inserts 2 buffers (measured in F3); the cause is not found.
 - Density is checked in no sign-off run (sign-off's note).
@@ -120,7 +120,7 @@ hand-off views. The RTL is frozen at commit `046cf59` (`design.json` of
 | `make signoff`, `make views` | all of the above with sign-off and the project's checks; every hand-off view |
 | `make check-floorplan`, `make early` | floorplan targets; `signoff run --early` on the placed database |
 | `make spare-census`, `make spare-reach` | the final database's spares against their stage; the reach of a change |
-| `make spare-change SPARE_CHANGE=NAME` | a metal-only change: connect spares by `flow/NAME_edits.txt`, reroute, census |
+| `make spare-change SPARE_CHANGE=NAME` | a metal-only change on the final database: connect by `flow/NAME_edits.txt`, reroute, census, timing |
 | `make scan-shift-final`, `make reset-x` | shift simulation of every chain; four-state simulation after reset |
 | `make clock-report`, `make clock-cells` | clock skew, insertion and SRAM offsets; tree and hold cells by master, place and origin |
 | `make power-final`, `make grid-current` | power of the three runs on the final netlist and SPEF; grid current against the LEF limits |
