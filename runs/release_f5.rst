@@ -42,11 +42,12 @@ power runs         .         778
 =================  ========  ========
 
 Global route again spent most of its time in hold repair (251 endpoints,
-2 hold buffers), as in F3. Through eco_edit, F5's reports equal F3's in
-every figure read here (cts repair: 296 slew violations, 385 buffers, 500
-hold buffers; global route: 1,404 slew violations, 663 buffers in 579 nets,
-setup +0.111 ns slow and hold +0.040 ns fast), since no layout-stage input
-changed between F3's commits and ``3d5918d`` before eco_clock.
+2 hold buffers), as in F3. Before eco_clock, F5's figures equal every
+one that F3's record gives (cts repair: 500 hold buffers; global route:
+1,404 slew violations, 663 buffers in 579 nets, setup +0.111 ns slow and
+hold +0.040 ns fast), since no layout-stage input changed between F3's
+commits and ``3d5918d`` before eco_clock; F5's cts repair also repaired
+296 slew violations with 385 buffers.
 
 After the layout, ``make views-timing`` wrote the Liberty views, which were
 committed in ``8966d71`` (``make views-install`` in the clone, into the
@@ -114,8 +115,9 @@ gates.
 3. Spare cells
 ==============
 
-F5's spares stage placed the same 120 groups as F3's. The census of the
-final database against the spares stage (``make spare-census``) passed:
+F5's spares stage placed 120 groups, with F3's area, cover and regions.
+The census of the final database against the spares stage (``make
+spare-census``) passed:
 all 1,920 spare cells kept their master, place, orientation, placement
 status, supplies and connections, all 120 groups are complete, they take
 29,829 um^2, 1.89% of the final cell area of 1,579,700 um^2, and the worst
