@@ -54,26 +54,34 @@ module kokomo_spp #(
     // Resets
     // ------------------------------------------------------------------------
 
+    logic core_rst_pin_n;
     logic core_rst_sync_n;
     logic core_rst_n;
+    logic ring_rst_pin_n;
     logic ring_rst_sync_n;
     logic ring_node_rst_n;
 
+    // scan_mode holds every flop's clear inactive, the synchronizers' own
+    // flops included, since they sit in the scan chains: the chains then
+    // shift whatever rst_n and ring_rst_n do. With scan_mode low the pins
+    // clear the synchronizers as before.
+    assign core_rst_pin_n = rst_n | scan_mode;
+    assign ring_rst_pin_n = ring_rst_n | scan_mode;
+
     spp_sync u_core_reset_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (core_rst_pin_n),
         .d     (1'b1),
         .q     (core_rst_sync_n)
     );
 
     spp_sync u_ring_reset_sync (
         .clk   (ring_clk),
-        .rst_n (ring_rst_n),
+        .rst_n (ring_rst_pin_n),
         .d     (1'b1),
         .q     (ring_rst_sync_n)
     );
 
-    // scan_mode holds both domains out of reset during shift
     assign core_rst_n      = core_rst_sync_n | scan_mode;
     assign ring_node_rst_n = ring_rst_sync_n | scan_mode;
 

@@ -75,15 +75,30 @@ wait $broken_build
 # Shift
 # ----------------------------------------------------------------------------
 
+# The stitched netlist with both reset pins high, then with each held low
+# through the whole shift (the shift mode leaves them free)
 obj_stitched/shift "${plusargs[@]}" | tee shift_stitched.log
+obj_stitched/shift "${plusargs[@]}" +rst_n=0 | tee shift_rst_n_low.log
+obj_stitched/shift "${plusargs[@]}" +ring_rst_n=0 | tee shift_ring_rst_n_low.log
 obj_broken/shift "${plusargs[@]}" | tee shift_broken.log
 
 echo "run time: $(( $(date +%s) - start )) s"
 
+status=0
+for run in stitched rst_n_low ring_rst_n_low; do
+    if ! grep -q "^SCAN SHIFT PASS" "shift_$run.log"; then
+        echo "scan shift: the stitched netlist fails with $run" >&2
+        status=1
+    fi
+done
+
 # The broken copy must fail on its own chain only
-grep -q "^SCAN SHIFT PASS" shift_stitched.log
-grep -q "^chain 1: .*FAIL" shift_broken.log
-if grep -q "^chain [023]: .*FAIL" shift_broken.log; then
+if ! grep -q "^chain 1: .*FAIL" shift_broken.log \
+        || grep -q "^chain [023]: .*FAIL" shift_broken.log; then
+    echo "scan shift: the broken copy does not fail on chain 1 alone" >&2
+    status=1
+fi
+if (( status != 0 )); then
     exit 1
 fi
-echo "scan shift: stitched netlist passes, broken copy fails on chain 1"
+echo "scan shift: stitched netlist passes with reset pins high, rst_n low and ring_rst_n low; broken copy fails on chain 1"

@@ -12,6 +12,10 @@ module scan_shift_tb;
     localparam int DEPTH  = 4096;
 
     logic         tester_clk = 1'b0;
+    // Reset pins, high unless +rst_n=0 or +ring_rst_n=0 is given: the chains
+    // must shift the same whatever the reset pins do in the shift mode
+    logic         rst_n_pin      = 1'b1;
+    logic         ring_rst_n_pin = 1'b1;
     logic [3:0]   scan_in    = '0;
     logic [3:0]   scan_out;
 
@@ -34,8 +38,8 @@ module scan_shift_tb;
     kokomo_spp u_dut (
         .clk             (tester_clk),
         .ring_clk        (tester_clk),
-        .rst_n           (1'b1),
-        .ring_rst_n      (1'b1),
+        .rst_n           (rst_n_pin),
+        .ring_rst_n      (ring_rst_n_pin),
         .scan_mode       (1'b1),
         .scan_en         (1'b1),
         .scan_in         (scan_in),
@@ -76,6 +80,17 @@ module scan_shift_tb;
         int   longest;
         int   errors;
         logic [31:0] lfsr;
+
+        begin
+            int level;
+            if ($value$plusargs("rst_n=%d", level)) begin
+                rst_n_pin = level[0];
+            end
+            if ($value$plusargs("ring_rst_n=%d", level)) begin
+                ring_rst_n_pin = level[0];
+            end
+        end
+        $display("rst_n %0b, ring_rst_n %0b, held through the shift", rst_n_pin, ring_rst_n_pin);
 
         longest = 0;
         for (int c = 0; c < CHAINS; c++) begin
