@@ -137,7 +137,11 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - serious
      - pad a short tile, discard excess beats through ``s_tile_tlast``,
        count it as one block, report it; after a core reset the DMA restarts
-       at an accumulation's first tile (specification 6)
+       at an accumulation's first tile (specification 6). Each
+       ``s_tile_tlast`` ends one tile, so alignment holds when a tile ends
+       at the DMA's ``s_tile_tlast``; a lost ``s_tile_tlast`` also discards
+       the next tile and a stray one adds a block, which shifts the
+       accumulation boundaries until a core reset
      - ``test=malformed``, model tests
    * - R2-3
      - a ring reset that lands while the core captures a set can give the

@@ -127,7 +127,8 @@ Port             Dir  Width  Clock     Description
 
 The chains are stitched after synthesis, so ``scan_out`` is tied low until
 the netlist with chains is delivered. In the functional mode ``scan_mode`` and
-``scan_en`` must be held low.
+``scan_en`` must be held low. While ``scan_mode`` is 1, neither ``rst_n`` nor
+``ring_rst_n`` clears any flop, the synchronizers' own flops included.
 
 3. Tile stream
 ==============
@@ -166,7 +167,9 @@ of a tile, including a header and the last beat, and the DMA may hold
 
 The back end consumes one tile per 2,048 cycles. A DMA that offers a beat
 every cycle is throttled to an average of 1,088 beats per 2,048 cycles, and a
-slower DMA only stretches the processing. The reader starts a tile once its
+slower DMA only stretches the processing. A DMA with gaps can stretch the
+processing even when its average rate exceeds 1,088 beats per 2,048 cycles.
+The reader starts a tile once its
 last beat has been accepted, or padded, and the corner-turn writer never runs
 more than one tile ahead of the reader.
 
@@ -188,8 +191,12 @@ shows any of them is counted once in STATUS (section 5.2).
   are accepted at the normal rate and discarded up to and including the next
   beat with ``s_tile_tlast``.
 
-A malformed tile is processed as one block of its accumulation, so the tile
-count and the accumulation boundaries stay aligned with the DMA.
+A malformed tile is processed as one block of its accumulation. Each
+``s_tile_tlast`` ends one tile, so alignment holds when a tile ends at the
+DMA's ``s_tile_tlast`` (a wrong ``s_tile_tuser``, a short or long tile, a
+lost or doubled beat), while a lost ``s_tile_tlast`` also discards the next
+tile and a stray one adds a block, which shifts the accumulation boundaries
+until a core reset.
 
 4. Result stream
 ================
@@ -227,9 +234,13 @@ or lose a word.
 Words come in bursts of up to N words at one per cycle, one burst per gate
 slot. With B = 1 the sustained rate is 1,024 words per 2,048 cycles, and a
 consumer that takes fewer holds the back end, and then the tile stream, back.
+``tile_cycles`` stays 2,048 only if the consumer takes each burst at one word
+per cycle; one that takes a word every other cycle stretches it to 2,752
+cycles at N = 32 (2,912 at N = 64).
 No word is lost or repeated for any pattern of ``m_result_tready``. With
 ``m_result_tready`` held high, the last word of an accumulation leaves at
-most 2,400 cycles after the last beat of its last tile.
+most 2,400 cycles after the last beat of its last tile, or, for a tile that
+ended early, after the end of its padding.
 
 5. Register ring
 ================
@@ -295,8 +306,9 @@ SCALE as they were at its start to the core, and brings STATUS back.
 A written value reaches the core copy within eight ``ring_clk`` cycles of
 the edge that sampled the write (2.0 to 5.2 cycles were measured at the unit
 level). A malformed tile is counted in STATUS within ten ``ring_clk`` cycles
-of the beat that shows the error (4.1 to 8.1 cycles measured from the
-internal count pulse).
+of the beat that shows the error or, for a beat taken while the previous
+tile is padded, of the end of that padding (4.1 to 8.1 cycles measured from
+the internal count pulse).
 The core copy takes effect at the start of the next accumulation, which is
 when the reader starts an accumulation's first tile. An accumulation always
 uses one set of values.
@@ -333,24 +345,26 @@ their BIST ports are tied off.
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Each must be held low for at least 200 ns.
 The behaviour at the ports is given in the following table, with edges
-counted from the change of the reset pin.
+counted from the change of the reset pin. Every output with a reset value
+takes it at once when its reset is asserted.
 
 ====================  =============================================================
 Event                 Ports
 ====================  =============================================================
 ``rst_n`` falls       ``s_tile_tready`` and ``m_result_tvalid`` fall at once.
                       STATUS reads 0x0000_0001 for every read sampled from the
-                      fourth ``ring_clk`` edge on.
+                      fifth ``ring_clk`` edge on.
 ``rst_n`` rises       ``s_tile_tready`` stays low through the second ``clk`` edge
-                      and rises at a later edge. STATUS[0] returns to 0 between
-                      the eighth and the tenth ``ring_clk`` edge, when the first
-                      transfer after the reset has completed.
+                      and rises at the fourth or fifth ``clk`` edge. The first
+                      read that returns STATUS[0] = 0 is sampled at the eighth,
+                      ninth or tenth ``ring_clk`` edge, once the first transfer
+                      after the reset has completed.
 ``ring_rst_n`` falls  ``ring_out_valid`` falls at once, and incoming beats are
                       dropped.
 ``ring_rst_n`` rises  The master may send its first beat on the fourth
-                      ``ring_clk`` edge. STATUS reads 0x0000_0001 until the
-                      first transfer completes, about ten ``ring_clk`` edges
-                      after the release, and then shows the core again.
+                      ``ring_clk`` edge. Reads sampled up to the ninth
+                      ``ring_clk`` edge after the release return 0x0000_0001,
+                      and the core is shown from the tenth or eleventh.
 ====================  =============================================================
 
 8.2 Effect on the core

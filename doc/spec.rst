@@ -299,7 +299,7 @@ An accumulation of B tiles produces 1,024 result words after its last tile:
 gate 0 bins 0 to N-1, then gate 1, and so on. ``m_result_tlast`` is set on the
 last word (gate G-1, bin N-1). With ``m_result_tready`` high, the last word of
 an accumulation leaves at most 2,400 cycles after the last beat of its last
-tile.
+tile or, for a tile that ended early, after the end of its padding.
 
 5. Registers
 ============
@@ -348,8 +348,11 @@ the following occurs:
   and the following beats are accepted and discarded up to and including the
   next beat with ``s_tile_tlast``.
 
-Every malformed tile is processed as one block of its accumulation, so the
-DMA and the block are aligned again at the next tile. A padded sample is
+Every malformed tile is processed as one block of its accumulation. Each
+``s_tile_tlast`` ends one tile, so alignment holds when a tile ends at the
+DMA's ``s_tile_tlast``, while a lost ``s_tile_tlast`` also discards the next
+tile and a stray one adds a block, which shifts the accumulation boundaries
+until a core reset. A padded sample is
 zero, and so is its rotated value. After a core reset the next tile is the
 first block of an accumulation, so the DMA must restart at an accumulation's
 first tile.
@@ -412,9 +415,9 @@ outcomes below.
   is then overwritten by the next transfer, so the ring's values are kept.
   Results in flight are lost. The pass-through is not affected.
 - Ring reset alone (``ring_rst_n``): the ring node's registers return to their
-  defaults and ``ring_out_valid`` is low. STATUS reads 0x1 until the first
-  transfer after the release has completed, and then shows the core's state
-  and its malformed count, which the ring reset does not clear. The core copy
+  defaults and ``ring_out_valid`` is low. Reads sampled up to the ninth
+  ``ring_clk`` edge after the release return 0x1, and from the tenth or
+  eleventh STATUS shows the core's state and its malformed count, which the ring reset does not clear. The core copy
   returns to the defaults at the next transfer, and they take effect at the
   next accumulation. Tile processing continues.
 
@@ -422,7 +425,9 @@ Each reset must be held low for at least 200 ns (four ``ring_clk`` periods),
 which lets the other domain's synchronizer see it and clears both ends of the
 handshake. The ring master may send its first beat on the fourth ``ring_clk``
 edge after ``ring_rst_n`` rises. ``scan_mode`` holds both reset synchronizers
-released, and ``scan_en`` opens every clock gate.
+released and keeps every flop's clear inactive, their own flops included, so
+the chains shift whatever ``rst_n`` and ``ring_rst_n`` do; ``scan_en`` opens
+every clock gate.
 
 7.4 Modes
 ---------

@@ -28,7 +28,7 @@ release run and from the project's scripts in F5's `make signoff` (record
 | Target | Limit | Release 1.2 (F5) |
 |---|---|---|
 | Throughput `tile_cycles` | at most 2,048 | 2,048 |
-| Result latency after the last beat | at most 2,400 cycles | 2,212 |
+| Result latency after the last beat | at most 2,400 cycles | 2,212, the worst of the testbench's cases, not the worst case (Open) |
 | Testbench, coverage | BENCH PASS, 90% | 16 of 16 items; 98.5% of lines, 96.5% of branches |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 |
 | Cells | nearest 33,000; aim of 80,000 synthesized | 91,064 synthesized at N = 32 (aim missed, `signoff/pending`) |
@@ -71,6 +71,9 @@ Open:
 - Global route takes 45 minutes of F5's 129 to GDS, most of it in a hold
   repair that inserts 2 buffers (measured in F3); the cause is not found.
 - Density is checked in no sign-off run (sign-off's note).
+- Result latency: the testbench's worst case is 2,212 cycles, but none of
+  its cases puts the last beat into the two empty slots after the previous
+  tile, where the latency is longest; that case is not measured.
 
 ## Releases
 
