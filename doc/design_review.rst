@@ -11,9 +11,11 @@ Kokomo-SPP design review
 
 The plan's design review against the requirements found the DR cases, and
 its second round the R2 cases; the plan was then fixed. The SP cases come
-from a review of the spare cells (specification 13.1) by a reviewer who had
-no part in that plan, on the first build's spares and clock tree databases. Each finding is listed in the following table with its failing case, severity, fix
-and the test or run that covers it. Bench runs are named by their plusargs
+from a review of the spare cells (specification 13.1), made apart from
+that plan, on the first build's spares and clock tree databases, and the SC
+cases from the scan chains as laid out. Each finding is listed in the
+following table with its failing case, severity, fix and the test or run
+that covers it. Bench runs are named by their plusargs
 (``test=NAME`` in ``tb/kokomo_spp_tb.sv``).
 
 .. list-table::
@@ -277,3 +279,15 @@ and the test or run that covers it. Bench runs are named by their plusargs
        edits
      - run E2: the scan input of ``u_regs.cfg_blocks[1]`` moved to the
        spare flop's output
+   * - SC-1
+     - in the shift mode a low ``rst_n`` or ``ring_rst_n`` cleared the two
+       flops of its reset synchronizer, which sit inside a chain, so every
+       bit shifted in ahead of them came out as 0 (release 1.2: chain 0
+       with ``ring_rst_n`` low, chain 3 with ``rst_n`` low)
+     - serious
+     - each reset synchronizer is cleared by its pin ORed with
+       ``scan_mode``, so no flop's clear comes from a pin without it
+       (specification 7.3)
+     - ``make scan-shift-final`` shifts every chain with both reset pins
+       high, with ``rst_n`` low and with ``ring_rst_n`` low; it fails on
+       release 1.2's stitched netlist and passes on F6's final netlist
