@@ -97,9 +97,12 @@ set macro_plan {
     u_spectrum.u_macro top_east    MX
 }
 
+# Signal pins: the flow places them from the table (flow/pins.tcl), which
+# keeps release 1.0's positions; the edges and layers below are the plan
+# that the LEF check (tests/views/lef_pins.tcl) holds them to.
+set pin_table        $flow_dir/pin_positions.tsv
 set pin_hor_layer    Metal3
 set pin_ver_layer    Metal2
-set mid_band_height  200.0
 set pin_groups {
     north  {s_tile_* m_result_* clk rst_n scan_*}
     west   {pt_in_*}
