@@ -875,10 +875,7 @@ module kokomo_spp_tb;
     task automatic pulse_resets(input bit core, input bit ring, input real length_ns);
         real start;
         start = reset_start($realtime, length_ns);
-        // No zero delay: Verilator does not update the combinational logic
-        // between the reset pins and the flops' clears after a process
-        // resumes from #0, until the next clock edge
-        if (start > $realtime) #(start - $realtime);
+        #(start - $realtime);
         assert_resets(core, ring);
         #(start + length_ns - $realtime);
         if (core) rst_n = 1'b1;
