@@ -25,6 +25,11 @@ patch=${STAND_IN_PATCH:-1}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+if [[ $mode == gates ]]; then
+    odb=${2:?"usage: run.sh gates ODB"}
+    odb=$(cd "$(dirname "$odb")" && pwd)/$(basename "$odb")
+fi
+
 mkdir -p "$work_dir"
 work_dir=$(cd "$work_dir" && pwd)
 cd "$work_dir"
@@ -69,8 +74,6 @@ case $mode in
         cat "${design[@]}" > design_cells.v
         ;;
     gates)
-        odb=${2:?"usage: run.sh gates ODB"}
-        odb=$(cd "$(dirname "$odb")" && pwd)/$(basename "$odb")
         POWER_ODB=$odb POWER_NETLIST=$work_dir/netlist.v \
             openroad -no_init -exit "$root/flow/power/write_netlist.tcl" > write_netlist.log 2>&1
         design=("$work_dir/netlist.v")
