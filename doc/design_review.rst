@@ -290,4 +290,6 @@ that covers it. Bench runs are named by their plusargs
        (specification 7.3)
      - ``make scan-shift-final`` shifts every chain with both reset pins
        high, with ``rst_n`` low and with ``ring_rst_n`` low; it fails on
-       release 1.2's stitched netlist and passes on F6's final netlist
+       release 1.2's stitched netlist and passes on F6's and F7's final
+       netlists. With the OR in place the locked bench's run
+       ``test=reset_min`` fails under sign-off's simulator (README, Open)

@@ -65,6 +65,8 @@ F4     3d5918d      eco_clock    .         .         .       .         .      . 
 F5     be15a2b      release      +0.539    0         +0.0605 0         0      2,536,982       release_f5.rst
 E1     dd55043      metal eco    +0.539    0         +0.061  .         0      .               release_f5.rst
 E2     bf00cb9      metal eco    +0.539    0         +0.061  .         0      .               release_f5.rst
+F6     98dc625      sign-off     +0.579    0         +0.0595 0         0      2,535,438       scan_reset_f7.rst
+F7     33813f4      sign-off     +0.581    0         +0.0561 0         0      2,535,559       scan_reset_f7.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -158,4 +160,13 @@ at the fast corner; their DRC figure is the detailed router's. E1 was
 routed with the scripts of ``dd55043`` and timed with those of
 ``bf00cb9``, on which E2 ran; ``bf00cb9`` lets an edit move a functional
 cell's pin.
+F6 is ``make signoff`` in a fresh clone of ``98dc625``, whose reset
+synchronizers are cleared through an OR with ``scan_mode``; its pins moved
+with the netlist, so it is not a release. F7 is ``make signoff`` in a fresh
+clone of ``33813f4``, which places the pins from release 1.0's table; its
+views are committed in ``dfab547`` and its figures recorded in
+``5e7e768``. F6's and F7's slack and hold are their sign-off runs'
+(``slack``); neither is signed off, since the locked bench's run
+``test=reset_min`` fails under sign-off's simulator with the OR in place
+(``signoff/pending``, ``tool:`` rows).
 A dot means that the run gives no such figure.

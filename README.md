@@ -10,66 +10,104 @@ also carries the receiver's raw 128-bit bus from west to east in exactly two
 cycles. The block holds seven SRAM macros, about 91,000 standard cells at
 FFT_POINTS = 32, and 120 groups of spare cells for metal-only changes.
 
-![Routed design](runs/release_f5.png)
+![Routed design](runs/run_f7.png)
 
-Metal3 to TopMetal1 of release 1.2 (run F5): the corner-turn banks on the
+Metal3 to TopMetal1 of run F7: the corner-turn banks on the
 north edge, the accumulator stack and the spectrum store on the south-east,
 the logic in the west strip and middle band, and the TopMetal1 straps.
 
 ## Status
 
-The current release is 1.2 (tag `v1.2`, run F5): `make signoff` in a fresh
-clone of commit `3d5918d` built it to GDS, and `signoff run
-signoff/kokomo_spp.toml --release` on that build read SIGNOFF PASS on
-commit `be15a2b` (31 checks passed). The figures below come from that
-release run and from the project's scripts in F5's `make signoff` (record
-`runs/release_f5.rst`).
+The repository holds the design of run F7, which is not signed off. F7
+clears the reset synchronizers through `scan_mode`, so that the scan
+chains shift whatever `rst_n` and `ring_rst_n` do: `make signoff` in a
+fresh clone of commit `33813f4` built it to GDS, its views are committed
+in `dfab547` and its figures recorded in `5e7e768`. The release run
+(`signoff run signoff/kokomo_spp.toml --release` on commit `e5dd945` with
+F7's build) read SIGNOFF FAIL, 27 checks passed and bench, coverage,
+mutants and gatesim failed: the bench's run `test=reset_min` fails under
+the simulator that sign-off runs, and with it the gate-level runs, coverage
+and mutants (Open, first item). The last signed-off release is 1.2
+(commit `f25f8b7`, run F5), in which a low reset pin clears the reset
+synchronizers' flops inside the chains during the shift. The figures below
+come from F7's sign-off runs and from the project's scripts in F7's `make
+signoff` (record `runs/scan_reset_f7.rst`).
 
-| Target | Limit | Release 1.2 (F5) |
+| Target | Limit | Run F7 |
 |---|---|---|
 | Throughput `tile_cycles` | at most 2,048 | 2,048 |
 | Result latency after the last beat | at most 2,400 cycles | 2,212, the worst of the testbench's cases, not the worst case (Open) |
-| Testbench, coverage | BENCH PASS, 90% | 16 of 16 items; 98.5% of lines, 96.5% of branches |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 |
-| Cells | nearest 33,000; aim of 80,000 synthesized | 91,064 synthesized at N = 32 (aim missed, `signoff/pending`) |
-| Outline, pins, LEF | 1.6:1, long axis west-east; as release 1.0 | die 2677.44 x 1693.44 um, core 2637.12 x 1648.08 um; LEF byte-equal to 1.0's |
-| Setup, 8.70 ns, slow corner | at least +0.38 ns, TNS 0 | +0.539 ns func, +18.362 ns shift |
-| Hold, fast corner | at least +0.05 ns, TNS 0 | +0.0605 ns func and shift |
-| Port registers near the mean arrival | 0.5 ns (clk), 1.5 ns (ring_clk) | 0.159 ns, 0.325 ns |
-| Clock slew, typical corner | at most 150 ps | 108.2 ps |
-| SRAM input slew, slow corner | 50 ps of room under 0.5952 ns | 148 ps (0.4468 ns) |
-| Route, DRC, LVS | clean | 0 violations, 4.82 m; 0 markers (590 rules); 11 of 11 |
-| IR drop, grid current | 3%; LEF limits | 0.094% VDD, 0.090% VSS; Metal1 20.0%, vias 4.6% at most |
-| Sustained standard-cell power | at most 84.0 mW | 81.418 mW |
-| Idle / half of sustained | at most 14.0% / 58.0% | 12.1% / 55.5% |
+| Testbench, coverage | BENCH PASS, 90% | 15 of 16 items, `test=reset_min` open (tool); coverage not measured (open) |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | not measured (open) |
+| Cells | nearest 33,000; aim of 80,000 synthesized | 91,066 synthesized at N = 32 (aim missed, `signoff/pending`) |
+| Outline, pins, LEF | 1.6:1, long axis west-east; as release 1.0 | die 2677.44 x 1693.44 um, core 2637.12 x 1648.08 um; pins from release 1.0's table, LEF byte-equal to 1.0's |
+| Setup, 8.70 ns, slow corner | at least +0.38 ns, TNS 0 | +0.581 ns func, +18.436 ns shift |
+| Hold, fast corner | at least +0.05 ns, TNS 0 | +0.0561 ns func and shift |
+| Port registers near the mean arrival | 0.5 ns (clk), 1.5 ns (ring_clk) | 0.146 ns, 0.336 ns |
+| Clock slew, typical corner | at most 150 ps | 107.4 ps |
+| SRAM input slew, slow corner | 50 ps of room under 0.5952 ns | 214 ps (0.381 ns) |
+| Route, DRC, LVS | clean | 0 violations, 4.68 m; 0 markers (590 rules); 11 of 11 |
+| IR drop, grid current | 3%; LEF limits | 0.098% VDD, 0.081% VSS; Metal1 19.8%, vias 5.9% at most |
+| Sustained standard-cell power | at most 84.0 mW | 81.145 mW |
+| Idle / half of sustained | at most 14.0% / 58.0% | 12.4% / 55.6% |
 | Flops behind clock gates | at least 90% | 99.4% |
-| Clock group, sustained / idle | at most 17.0 / 4.0 mW | 13.529 / 3.022 mW |
-| clk tree buffers and delay cells | at most 2,200 | 2,146 |
-| Routed eco and eco_setup hold cells | at most 100 | 78 |
-| Routed eco slew repairs | at most 100 | 17 |
-| Clock tree (own bounds) | flop skew 0.5 ns, latest flop 3.0 ns, SRAMs 0.5 ns | 0.479 ns, 2.464 ns, -0.399 to -0.130 ns |
-| Scan | four chains within 10% | 2,568 to 2,569 flops, shift simulation passes |
-| View read-back | within 50 ps | 0.6 ps slow, 0.2 ps fast |
+| Clock group, sustained / idle | at most 17.0 / 4.0 mW | 13.813 / 3.398 mW |
+| clk tree buffers and delay cells | at most 2,200 | 2,301 (missed, Open) |
+| Routed eco and eco_setup hold cells | at most 100 | 191: 161 in eco, 30 in eco_setup (missed, Open) |
+| Routed eco slew repairs | at most 100 | 11 |
+| Clock tree (own bounds) | flop skew 0.5 ns, latest flop 3.0 ns, SRAMs 0.5 ns | 0.428 ns, 2.646 ns, -0.329 to +0.158 ns |
+| Scan | four chains within 10%, shifting with either reset pin low | 2,568 to 2,569 flops; shift simulation passes with both reset pins high, with `rst_n` low and with `ring_rst_n` low |
+| View read-back | within 50 ps | 0.4 ps slow, 0.1 ps fast |
 | Spare groups and area | fixed mix, 1.5 to 2% of cell area | 120 groups of 16 cells, 29,829 um², 1.89%; census passes |
-| Spare distance | 200 um to a group; focus registers two within 100 um | 178.0 um; two for every focus register |
-| Spare reach of a change | six groups within 400 um of every logic cell | 88.6% of logic cells, worst 561 um (missed, `signoff/pending`) |
+| Spare distance | 200 um to a group; focus registers two within 100 um | 178.1 um; two for every focus register |
+| Spare reach of a change | six groups within 400 um of every logic cell | 83.7% of logic cells, worst 626 um (missed, `signoff/pending`) |
 
-Closed in release 1.2: every target above but the synthesized-cell aim and the spare reach.
+Met by F7: every target above but the synthesized-cell aim, the spare
+reach, the clk tree cell count and the routed hold cell count. Sign-off
+is not PASS (first item below).
 
 Open:
 
+- Sign-off of F7 is open on four checks. The bench waits `#(start -
+  $realtime)` before it asserts a reset, which is `#0` when the start
+  needs no moving, and Verilator 5.046, which sign-off's bench, gatesim,
+  coverage and mutants checks run, leaves the OR of `rst_n` and
+  `scan_mode` at its old value after that resumption until the next clock
+  edge; six of run `test=reset_min`'s 16 resets then see `s_tile_tready`
+  still high 0.05 ns after `rst_n` fell. The bench is locked, so the rows
+  of `signoff/pending` that start with `tool:` hold the four checks open.
+  Standing in, `tests/bench_stand_in/run.sh` runs the locked bench with
+  that one wait skipped when it is zero: every run passes on the RTL (in
+  CI) and on F7's final netlist (12 runs each); with the locked bench
+  unchanged it fails `test=reset_min`, as sign-off does. Coverage and
+  mutants have no own stand-in. A design that passes the locked bench
+  would keep the four synchronizer flops out of the chains with their
+  clears on the pins, which needs a new layout.
 - Spare reach: six groups within 400 um of every logic cell needs about
-  160 groups against the area cap's 120; 88.6% of logic cells have them,
-  the worst at 561 um (`signoff/pending`, row `spare_reach`), so `make
+  160 groups against the area cap's 120; 83.7% of logic cells have them in
+  F7, the worst at 626 um (`signoff/pending`, row `spare_reach`), so `make
   signoff` ends on its failed step `spare_reach`.
-- Synthesized cells stay at 91,064 against the aim of 80,000 (row
+- Synthesized cells stay at 91,066 against the aim of 80,000 (row
   `logic_cells`).
-- Metal-only changes have been rehearsed on the release (runs E1 and E2:
-  a new state bit, and a spare flop put into a scan chain; routed, timed,
+- clk tree cells and routed hold cells: F7 has 2,301 clk tree cells
+  (bound 2,200; release 1.2 had 2,146) and 191 routed hold cells (bound
+  100; release 1.2 had 78). F7's tree came out about 0.15 ns later than
+  release 1.2's (registers at 2.149 to 2.767 ns before the clock balance,
+  against 1.950 to 2.658), and three SRAM clocks arrive after the flops'
+  mean (offsets up to +0.158 ns, where release 1.2's were all early), so
+  hold repair delays their data and address pins. Why the tree is later,
+  and which stage added the extra tree cells, is not known; the netlist
+  differs from release 1.2's by two OR gates, which moved the placement.
+- Metal-only changes were rehearsed on release 1.2 (runs E1 and E2: a
+  new state bit, and a spare flop put into a scan chain; routed, timed,
   census and sign-off's `frozen` passing), but neither had sign-off's
-  whole run or `equiv`.
-- Global route takes 45 minutes of F5's 129 to GDS, most of it in a hold
-  repair that inserts 2 buffers (measured in F3); the cause is not found.
+  whole run or `equiv`. Their edit files (`flow/spare_rehearsal_edits.txt`,
+  `flow/spare_chain_edits.txt` and their `_used.tsv` lists) name release
+  1.2's cells and run at commit `bf00cb9` on release 1.2's build; they were
+  not run on F7, and neither the build nor CI reads them.
+- Global route's hold repair took 45 minutes for 2 buffers in release 1.2
+  (F5); in F7 the stage took 14 minutes and inserted 318 hold buffers. The
+  cause of F5's slow repair is not found.
 - Density is checked in no sign-off run (sign-off's note).
 - Result latency: the testbench's worst case is 2,212 cycles, but none of
   its cases puts the last beat into the two empty slots after the previous
@@ -77,21 +115,18 @@ Open:
 
 ## Releases
 
-- 1.2: tag `v1.2`, run F5 (`runs/release_f5.rst`), signed off on commit
-  `be15a2b`; later commits change records, documents, a test input and the
-  metal-only change's configuration only. Spare cells, slew repair before
-  routing, clock balance on extracted wires, and views timed with their
-  clock port loads. New GDS, netlists, SPEF and
-  Liberty views; LEF, pins and outline as 1.0.
-- 1.1: commit `49b1e8c`, tag `v1.1`, run F2 (`runs/release_f2.rst`). Clock
-  and hold power recovered; new Liberty views, GDS, netlists and SPEF; LEF,
-  pins and outline as 1.0.
-- 1.0: commit `9dec3e3`, tag `v1.0`, run R12 (`runs/route_r12.rst`), rebuilt
-  byte for byte by R13 and R15.
+- 1.2: run F5 (`runs/release_f5.rst`), signed off on commit `be15a2b` and
+  released as `f25f8b7`; its views are in the tree at that commit. Spare
+  cells, slew repair before routing, clock balance on extracted wires, and
+  views timed with their clock port loads.
+- 1.1: commit `49b1e8c`, run F2 (`runs/release_f2.rst`). Clock and hold
+  power recovered.
+- 1.0: commit `9dec3e3`, run R12 (`runs/route_r12.rst`), rebuilt byte for
+  byte by R13 and R15.
 
-The tags are local to this repository. The integration notes
-(`doc/integration.rst`) give the pins, clocks, budgets, power, views and
-spare cells; `runs/runs.rst` lists every run and its record.
+The integration notes (`doc/integration.rst`) give the pins, clocks,
+budgets, power, views and spare cells; `runs/runs.rst` lists every run and
+its record.
 
 ## Tools
 
@@ -106,13 +141,14 @@ they are not set).
 
 The test command is `make ci`, which `.ci/run` calls: the model's tests, the
 table check, `signoff run signoff/kokomo_spp.toml --only
-lock,design,bench,coverage,mutants`, the spare census test, the reset X
+lock,design,bench,coverage,mutants`, the bench stand-in on the RTL
+(`tests/bench_stand_in/run.sh rtl`), the spare census test, the reset X
 simulation, the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check.
 `make signoff` builds everything to GDS in `build/kokomo_spp` (OpenROAD at 8
 threads; a stage runs again only when its inputs' content changes), runs
 the whole `signoff run` and the project's scripts; `make views` writes the
-hand-off views. The RTL is frozen at commit `046cf59` (`design.json` of
+hand-off views. The RTL is that of commit `98dc625` (`design.json` of
 `f302d37`).
 
 | Command | What it does |
