@@ -308,7 +308,15 @@ short, are:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL kokomo_spp (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults
 
-Its figures are given in the following table against F5's release run.
+``signoff run signoff/kokomo_spp.toml`` without ``--release`` ran on
+``4217a6b`` (the same sign-off inputs and the bench stand-in) with the same
+build, from 22:22 UTC, beside the release run; its DRC ended at 23:12. It
+read ``SIGNOFF OPEN kokomo_spp (not signed off): 27 passed; open: bench,
+coverage, mutants, gatesim; not applicable: frozen, levels, faults``, the
+four open checks being those of the ``tool:`` rows of ``signoff/pending``.
+
+The release run's figures are given in the following table against F5's
+release run.
 
 ===============================  ============  ============
 Figure                           F5            F7

@@ -25,7 +25,9 @@ fresh clone of commit `33813f4` built it to GDS, its views are committed
 in `dfab547` and its figures recorded in `5e7e768`. The release run
 (`signoff run signoff/kokomo_spp.toml --release` on commit `e5dd945` with
 F7's build) read SIGNOFF FAIL, 27 checks passed and bench, coverage,
-mutants and gatesim failed: the bench's run `test=reset_min` fails under
+mutants and gatesim failed, and the whole run without `--release` on
+commit `4217a6b` read SIGNOFF OPEN on the same four checks, which
+`signoff/pending` lists: the bench's run `test=reset_min` fails under
 the simulator that sign-off runs, and with it the gate-level runs, coverage
 and mutants (Open, first item). The last signed-off release is 1.2
 (commit `f25f8b7`, run F5), in which a low reset pin clears the reset
