@@ -39,8 +39,8 @@ signoff` (record `runs/scan_reset_f7.rst`).
 |---|---|---|
 | Throughput `tile_cycles` | at most 2,048 | 2,048 |
 | Result latency after the last beat | at most 2,400 cycles | 2,212, the worst of the testbench's cases, not the worst case (Open) |
-| Testbench, coverage | BENCH PASS, 90% | 15 of 16 items, `test=reset_min` open (tool); coverage not measured (open) |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | not measured (open) |
+| Testbench, coverage | BENCH PASS, 90% | 15 of 16 items, `test=reset_min` open (tool); coverage not measured on the locked bench, 98.5% of lines and 96.5% of branches with its zero wait skipped (commit `eba21b8`) |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | not measured on the locked bench; 26 of 30 and 19 of 20 with its zero wait skipped (commit `eba21b8`) |
 | Cells | nearest 33,000; aim of 80,000 synthesized | 91,066 synthesized at N = 32 (aim missed, `signoff/pending`) |
 | Outline, pins, LEF | 1.6:1, long axis west-east; as release 1.0 | die 2677.44 x 1693.44 um, core 2637.12 x 1648.08 um; pins from release 1.0's table, LEF byte-equal to 1.0's |
 | Setup, 8.70 ns, slow corner | at least +0.38 ns, TNS 0 | +0.581 ns func, +18.436 ns shift |
@@ -73,18 +73,21 @@ Open:
 - Sign-off of F7 is open on four checks. The bench waits `#(start -
   $realtime)` before it asserts a reset, which is `#0` when the start
   needs no moving, and Verilator 5.046, which sign-off's bench, gatesim,
-  coverage and mutants checks run, leaves the OR of `rst_n` and
-  `scan_mode` at its old value after that resumption until the next clock
-  edge; six of run `test=reset_min`'s 16 resets then see `s_tile_tready`
-  still high 0.05 ns after `rst_n` fell. The bench is locked, so the rows
-  of `signoff/pending` that start with `tool:` hold the four checks open.
+  coverage and mutants checks run, does not evaluate the OR of `rst_n` and
+  `scan_mode` after that resumption until its next evaluation, the
+  bench's own 0.05 ns later; six of run `test=reset_min`'s 16 resets then
+  see `s_tile_tready` still high. Icarus clears at once, and so does
+  Verilator after a non-zero wait or with `scan_mode` tied low (run Z1,
+  `runs/zero_delay.rst`, with `signoff` 1.6d). The bench is locked, so
+  the rows of `signoff/pending` that start with `tool:` hold the four
+  checks open.
   Standing in, `tests/bench_stand_in/run.sh` runs the locked bench with
   that one wait skipped when it is zero: every run passes on the RTL (in
   CI) and on F7's final netlist (12 runs each); with the locked bench
   unchanged it fails `test=reset_min`, as sign-off does. Coverage and
   mutants have no own stand-in. A design that passes the locked bench
   would keep the four synchronizer flops out of the chains with their
-  clears on the pins, which needs a new layout.
+  clears on the pins, leaving them without scan, and was not taken.
 - Spare reach: six groups within 400 um of every logic cell needs about
   160 groups against the area cap's 120; 83.7% of logic cells have them in
   F7, the worst at 626 um (`signoff/pending`, row `spare_reach`), so `make
