@@ -42,7 +42,7 @@ define run
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all ci signoff synth scan floorplan pdn place picture check-floorplan check-place early clean FORCE
+.PHONY: all ci signoff synth scan floorplan pdn place picture check-floorplan check-place latency early clean FORCE
 
 all: place picture check-floorplan check-place
 
@@ -106,6 +106,10 @@ check-place: $(BUILD_DIR)/5_place.odb
 	@if [ -s $(REPORTS)/place_check_setup.rpt ]; then cat $(REPORTS)/place_check_setup.rpt; exit 1; fi
 	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LOGS)/5_place.log; then exit 1; fi
 	@echo "check-place: constraints complete"
+
+# Worst result latency with a tile ending in the empty slots after another
+latency:
+	tests/latency/run.sh
 
 early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/kokomo_spp.toml --early $(BUILD_DIR)/5_place.odb --out build/signoff/kokomo_spp.early

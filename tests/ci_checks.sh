@@ -26,6 +26,7 @@ step function signoff run signoff/kokomo_spp.toml --only lock,design,bench,cover
 # Stands in for the bench runs that signoff/pending holds open (tool: rows)
 step bench_stand_in tests/bench_stand_in/run.sh rtl
 step reset_x  make reset-x-rtl
+step latency  make latency
 step flow     make place check-place picture
 
 if [[ -f build/kokomo_spp/5_place.odb ]]; then

@@ -38,7 +38,7 @@ signoff` (record `runs/scan_reset_f7.rst`).
 | Target | Limit | Run F7 |
 |---|---|---|
 | Throughput `tile_cycles` | at most 2,048 | 2,048 |
-| Result latency after the last beat | at most 2,400 cycles | 2,212, the worst of the testbench's cases, not the worst case (Open) |
+| Result latency after the last beat | at most 2,400 cycles | 2,214, the worst of `make latency` (RTL, run L1) |
 | Testbench, coverage | BENCH PASS, 90% | 15 of 16 items, `test=reset_min` open (tool); coverage not measured on the locked bench, 98.5% of lines and 96.5% of branches with its zero wait skipped (commit `eba21b8`) |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | not measured on the locked bench; 26 of 30 and 19 of 20 with its zero wait skipped (commit `eba21b8`) |
 | Cells | nearest 33,000; aim of 80,000 synthesized | 91,066 synthesized at N = 32 (aim missed, `signoff/pending`) |
@@ -114,9 +114,6 @@ Open:
   (F5); in F7 the stage took 14 minutes and inserted 318 hold buffers. The
   cause of F5's slow repair is not found.
 - Density is checked in no sign-off run (sign-off's note).
-- Result latency: the testbench's worst case is 2,212 cycles, but none of
-  its cases puts the last beat into the two empty slots after the previous
-  tile, where the latency is longest; that case is not measured.
 
 ## Releases
 
@@ -148,7 +145,7 @@ The test command is `make ci`, which `.ci/run` calls: the model's tests, the
 table check, `signoff run signoff/kokomo_spp.toml --only
 lock,design,bench,coverage,mutants`, the bench stand-in on the RTL
 (`tests/bench_stand_in/run.sh rtl`), the spare census test, the reset X
-simulation, the flow through placement with its constraint checks,
+simulation, the latency sweep (`make latency`), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check.
 `make signoff` builds everything to GDS in `build/kokomo_spp` (OpenROAD at 8
 threads; a stage runs again only when its inputs' content changes), runs
@@ -165,7 +162,7 @@ hand-off views. The RTL is that of commit `98dc625` (`design.json` of
 | `make check-floorplan`, `make early` | floorplan targets; `signoff run --early` on the placed database |
 | `make spare-census`, `make spare-reach` | the final database's spares against their stage; the reach of a change |
 | `make spare-change SPARE_CHANGE=NAME` | a metal-only change on the final database: connect by `flow/NAME_edits.txt`, reroute, census, timing |
-| `make scan-shift-final`, `make reset-x` | shift simulation of every chain; four-state simulation after reset |
+| `make scan-shift-final`, `make reset-x`, `make latency` | shift simulation of every chain; four-state simulation after reset; result latency with a tile ending in the empty slots after another |
 | `make clock-report`, `make clock-cells` | clock skew, insertion and SRAM offsets; tree and hold cells by master, place and origin |
 | `make power-final`, `make grid-current` | power of the three runs on the final netlist and SPEF; grid current against the LEF limits |
 | `make views-install`, `make views-check`, `make views-fault` | copy LEF and Liberty into `views/`; read-back of the views against flat timing; the read-back on damaged views |
