@@ -68,7 +68,7 @@ E2     bf00cb9      metal eco    +0.539    0         +0.061  .         0      . 
 F6     98dc625      sign-off     +0.579    0         +0.0595 0         0      2,535,438       scan_reset_f7.rst
 F7     33813f4      sign-off     +0.581    0         +0.0561 0         0      2,535,559       scan_reset_f7.rst
 Z1     fa6dcbd      simulation   .         .         .       .         .      .               zero_delay.rst
-L1     HEAD         simulation   .         .         .       .         .      .               latency_l1.rst
+L1     7016c9c      simulation   .         .         .       .         .      .               latency_l1.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
