@@ -279,7 +279,34 @@ VDD    0.098%     2.902% (34.8 mV)
 VSS    0.081%     2.919% (35.0 mV)
 =====  =========  ==================
 
-6.3 Power
+6.3 Fill
+--------
+
+The block holds filler and decap cells in its rows but no Activ, GatPoly or
+metal fill, so it does not meet the kit's density rules alone. The
+densities over the whole block, from the kit's density deck on the final
+GDS (run D1), are given in the following table.
+
+==========  ========  =============  =====================================
+Layer       Density   Kit's bounds   800 x 800 um windows flagged at 25%
+==========  ========  =============  =====================================
+Activ       32.3%     35% to 55%     .
+GatPoly     21.8%     at least 15%   .
+Metal1      26.5%     35% to 60%     2
+Metal2      13.8%     35% to 60%     24
+Metal3      17.7%     35% to 60%     21
+Metal4      12.2%     35% to 60%     22
+Metal5      9.6%      35% to 60%     24
+TopMetal1   5.6%      25% to 70%     .
+TopMetal2   0.0%      25% to 70%     .
+==========  ========  =============  =====================================
+
+The chip's fill must bring every layer inside the block's outline up to the
+kit's bounds. The block's timing, power and IR figures were extracted
+without fill, so the chip must extract the block again with its fill in
+place and time it flat.
+
+6.4 Power
 ---------
 
 The block's power at the typical corner (1.20 V, 25 C) with ``clk`` at

@@ -1,0 +1,62 @@
+.. ==========================================================================
+.. density_d1.rst : run D1, the kit's density rules on the block
+.. ==========================================================================
+
+==============================================
+Run D1: the kit's density rules on the block
+==============================================
+
+1. Run
+======
+
+Sign-off checks density only when its ``[decks]`` table asks for it, and
+the project's configuration does not, because the block carries no fill.
+Run D1 measured the densities of F7's final GDS for the integration notes.
+It is ``signoff run`` with ``--only drc`` on a scratch copy of
+``signoff/kokomo_spp.toml`` with these two lines added, on 27 December with
+``signoff`` 1.6d, from the project's checkout with its build folder linked
+to F7's:
+
+.. code-block:: text
+
+   [decks]
+   density = true
+
+The check took 2,397 s and failed on the density rules alone.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 2397 s
+   fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+   fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+   fail rule/M2Fil.h: 24 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage
+        ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+
+2. Figures
+==========
+
+The deck's density table over the block is given in the following table,
+with the count of 800 x 800 um windows that its ``Fil.h`` rules flagged.
+
+==========  ========  =============  ==================
+Layer       Density   Kit's bounds   Windows flagged
+==========  ========  =============  ==================
+Activ       32.32%    35% to 55%     .
+GatPoly     21.84%    at least 15%   .
+Metal1      26.47%    35% to 60%     2
+Metal2      13.79%    35% to 60%     24
+Metal3      17.69%    35% to 60%     21
+Metal4      12.20%    35% to 60%     22
+Metal5      9.56%     35% to 60%     24
+TopMetal1   5.60%     25% to 70%     .
+TopMetal2   0.00%     25% to 70%     .
+==========  ========  =============  ==================
+
+3. Result
+=========
+
+Without fill the block misses the kit's minimum density on Activ, Metal1 to
+Metal5, TopMetal1 and TopMetal2. The integration notes (section 6.3) give
+these figures and leave the fill to the chip, which must extract the block
+again with it. No fill was tried inside the block, and the block's timing
+with fill is not known.

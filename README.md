@@ -113,7 +113,11 @@ Open:
 - Global route's hold repair took 45 minutes for 2 buffers in release 1.2
   (F5); in F7 the stage took 14 minutes and inserted 318 hold buffers. The
   cause of F5's slow repair is not found.
-- Density is checked in no sign-off run (sign-off's note).
+- Density: the block carries no fill, and sign-off's density rules, run
+  once on F7 (run D1), fail on Activ (32.3%), Metal1 to Metal5 (9.6 to
+  26.5%), TopMetal1 (5.6%) and TopMetal2 (none). The integration notes
+  leave the fill to the chip; the whole sign-off run does not check
+  density.
 
 ## Releases
 
