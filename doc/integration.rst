@@ -285,7 +285,7 @@ VSS    0.081%     2.919% (35.0 mV)
 The block holds filler and decap cells in its rows but no Activ, GatPoly or
 metal fill, so it does not meet the kit's density rules alone. The
 densities over the whole block, from the kit's density deck on the final
-GDS (run D1), are given in the following table.
+GDS (run DN1), are given in the following table.
 
 ==========  ========  =============  =====================================
 Layer       Density   Kit's bounds   800 x 800 um windows flagged at 25%

@@ -52,7 +52,6 @@ K3a    scratch      groute       +0.055    0         -0.022  0         .      . 
 K3b    a871b71      groute       +0.112    0         +0.068  0         .      .               clock_k3.rst
 K4     296d96a      sign-off     +0.529    0         +0.0609 0         0      2,498,723       clock_k4.rst
 L1     scratch      eco_clock    .         .         .       .         .      .               clock_k4.rst
-D1     33813f4      drc          .         .         .       .         .      .               density_d1.rst
 L2     scratch      correlation  .         .         .       .         .      .               clock_k4.rst
 L3     scratch      groute       .         .         .       .         .      .               clock_k4.rst
 L4     scratch      groute       .         .         .       .         .      .               clock_k4.rst
@@ -69,8 +68,8 @@ E2     bf00cb9      metal eco    +0.539    0         +0.061  .         0      . 
 F6     98dc625      sign-off     +0.579    0         +0.0595 0         0      2,535,438       scan_reset_f7.rst
 F7     33813f4      sign-off     +0.581    0         +0.0561 0         0      2,535,559       scan_reset_f7.rst
 Z1     fa6dcbd      simulation   .         .         .       .         .      .               zero_delay.rst
-L1     7016c9c      simulation   .         .         .       .         .      .               latency_l1.rst
-D1     33813f4      drc          .         .         .       .         .      .               density_d1.rst
+LT1    7016c9c      simulation   .         .         .       .         .      .               latency_lt1.rst
+DN1    33813f4      drc          .         .         .       .         .      .               density_dn1.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. density_d1.rst : run D1, the kit's density rules on the block
+.. density_dn1.rst : run DN1, the kit's density rules on the block
 .. ==========================================================================
 
 ==============================================
-Run D1: the kit's density rules on the block
+Run DN1: the kit's density rules on the block
 ==============================================
 
 1. Run
@@ -11,7 +11,7 @@ Run D1: the kit's density rules on the block
 
 Sign-off checks density only when its ``[decks]`` table asks for it, and
 the project's configuration does not, because the block carries no fill.
-Run D1 measured the densities of F7's final GDS for the integration notes.
+Run DN1 measured the densities of F7's final GDS for the integration notes.
 It is ``signoff run`` with ``--only drc`` on a scratch copy of
 ``signoff/kokomo_spp.toml`` with these two lines added, on 27 December with
 ``signoff`` 1.6d, from the project's checkout with its build folder linked

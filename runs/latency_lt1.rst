@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. latency_l1.rst : run L1, result latency around the empty slots
+.. latency_lt1.rst : run LT1, result latency around the empty slots
 .. ==========================================================================
 
 =================================================================
-Run L1: result latency with a tile ending in the empty slots
+Run LT1: result latency with a tile ending in the empty slots
 =================================================================
 
 1. Purpose
@@ -13,13 +13,13 @@ The specification (section 4) bounds the result latency at 2,400 cycles
 from the last beat of an accumulation's last tile, or from the end of its
 padding. The testbench's worst case was 2,212 cycles, but none of its cases
 ends a tile while the reader runs the two empty slots after the previous
-tile, where the new tile must wait for a slot to finish. Run L1 measures
+tile, where the new tile must wait for a slot to finish. Run LT1 measures
 that case.
 
 2. Run
 ======
 
-L1 is ``make latency`` (``tests/latency/run.sh``, Verilator 5.046, the RTL
+LT1 is ``make latency`` (``tests/latency/run.sh``, Verilator 5.046, the RTL
 at N = 32) on 27 December. The testbench sends a full tile to the idle
 block and then a second tile, the last of its accumulation, with
 ``m_result_tready`` held high. One sweep steps the idle gap before the

@@ -38,7 +38,7 @@ signoff` (record `runs/scan_reset_f7.rst`).
 | Target | Limit | Run F7 |
 |---|---|---|
 | Throughput `tile_cycles` | at most 2,048 | 2,048 |
-| Result latency after the last beat | at most 2,400 cycles | 2,214, the worst of `make latency` (RTL, run L1) |
+| Result latency after the last beat | at most 2,400 cycles | 2,214, the worst of `make latency` (RTL, run LT1) |
 | Testbench, coverage | BENCH PASS, 90% | 15 of 16 items, `test=reset_min` open (tool); coverage not measured on the locked bench, 98.5% of lines and 96.5% of branches with its zero wait skipped (commit `eba21b8`) |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | not measured on the locked bench; 26 of 30 and 19 of 20 with its zero wait skipped (commit `eba21b8`) |
 | Cells | nearest 33,000; aim of 80,000 synthesized | 91,066 synthesized at N = 32 (aim missed, `signoff/pending`) |
@@ -114,7 +114,7 @@ Open:
   (F5); in F7 the stage took 14 minutes and inserted 318 hold buffers. The
   cause of F5's slow repair is not found.
 - Density: the block carries no fill, and sign-off's density rules, run
-  once on F7 (run D1), fail on Activ (32.3%), Metal1 to Metal5 (9.6 to
+  once on F7 (run DN1), fail on Activ (32.3%), Metal1 to Metal5 (9.6 to
   26.5%), TopMetal1 (5.6%) and TopMetal2 (none). The integration notes
   leave the fill to the chip; the whole sign-off run does not check
   density.
