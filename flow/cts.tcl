@@ -704,10 +704,6 @@ if {$step eq "tree"} {
     # ungated net of the same clock that arrives that much earlier, the
     # nearest one with room. The accumulator's product gates, whose
     # registers spread round the SRAM stack, came up to 0.165 ns late.
-    # The move is undone unless the gate's latest register then comes at
-    # least 5 ps earlier, because the wire to a far net can cost more than
-    # the gain, and a gate with many registers then sets the window's top
-    # for the balance below.
     proc gate_registers {net} {
         set found {}
         foreach iterm [$net getITerms] {
@@ -770,28 +766,9 @@ if {$step eq "tree"} {
             }
             $clock_pin disconnect
             $clock_pin connect $best
-            estimate_parasitics -placement
-            set moved [sink_arrivals $clock]
-            set after -1e9
-            foreach iterm [gate_registers [tree_output $gate]] {
-                if {[dict exists $moved $iterm]} {
-                    set after [expr {max($after, [dict get $moved $iterm])}]
-                }
-            }
-            if {$after > $latest - 0.005} {
-                $clock_pin disconnect
-                $clock_pin connect $current
-                # Arrivals again, since net_arrival reads the timed graph
-                estimate_parasitics -placement
-                sink_arrivals $clock
-                puts [format "late gate %s: %.3f ns late, onto %s undone, latest below it %.3f to %.3f ns" \
-                    [$gate getName] [expr {$late * 1e9}] [$best getName] $latest $after]
-                continue
-            }
             incr advanced
-            puts [format "late gate %s: %.3f ns late, onto %s, %.1f um away, latest below it %.3f to %.3f ns" \
-                [$gate getName] [expr {$late * 1e9}] [$best getName] \
-                [expr {$best_dist / double([$block getDbUnitsPerMicron])}] $latest $after]
+            puts [format "late gate %s: %.3f ns late, onto %s, %.1f um away" [$gate getName] \
+                [expr {$late * 1e9}] [$best getName] [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
         }
         estimate_parasitics -placement
         return $advanced

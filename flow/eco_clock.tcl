@@ -438,19 +438,11 @@ proc chain_delay {cells} {
     return $delay
 }
 # One chain ahead of loads whose registers need at least need and may take
-# at most room: {cells delay}, or {} where no chain fits. Ahead of several
-# tree cells the chain starts with a buf_4, since the loads and their wire
-# make a buf_1 far slower than its 0.11 ns: ahead of the four buffers of
-# the pass-through's first stage one added 0.41 ns, where the port
-# registers' hold allows about 0.2.
-proc branch_chain {need room direct loads} {
-    if {$loads > 1 && !$direct} {
-        set cells [list sg13g2_buf_4 {*}[chain_cells [expr {$need - 0.12}] 0]]
-    } else {
-        set cells [chain_cells $need $direct]
-        if {[llength $cells] == 0} {
-            set cells [expr {$direct ? {sg13g2_buf_2} : {sg13g2_buf_1}}]
-        }
+# at most room: {cells delay}, or {} where no chain fits
+proc branch_chain {need room direct} {
+    set cells [chain_cells $need $direct]
+    if {[llength $cells] == 0} {
+        set cells [expr {$direct ? {sg13g2_buf_2} : {sg13g2_buf_1}}]
     }
     while {[llength $cells] > 1 && [chain_delay $cells] > $room} {
         set cells [lrange $cells 0 end-1]
@@ -487,8 +479,7 @@ proc pad_branches {net} {
                     }
                 }
             }
-            set chain [branch_chain [expr {$floor + 0.02 - $low}] [expr {$latest - 0.02 - $high}] $direct \
-                [llength $loads]]
+            set chain [branch_chain [expr {$floor + 0.02 - $low}] [expr {$latest - 0.02 - $high}] $direct]
             if {[llength $chain] == 0} {
                 pad_branches $child
                 continue
@@ -521,8 +512,7 @@ proc pad_branches {net} {
         set candidates $rest
         set low  [lindex $group 0 2]
         set high [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]]
-        set chain [branch_chain [expr {$floor + 0.02 - $low}] [expr {$latest - 0.02 - $high}] 0 \
-            [llength $group]]
+        set chain [branch_chain [expr {$floor + 0.02 - $low}] [expr {$latest - 0.02 - $high}] 0]
         if {[llength $chain] == 0} {
             foreach entry $group {
                 pad_branches [lindex $entry 1]
