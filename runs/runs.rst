@@ -67,6 +67,8 @@ E1     dd55043      metal eco    +0.539    0         +0.061  .         0      . 
 E2     bf00cb9      metal eco    +0.539    0         +0.061  .         0      .               release_f5.rst
 F6     98dc625      sign-off     +0.579    0         +0.0595 0         0      2,535,438       scan_reset_f7.rst
 F7     33813f4      sign-off     +0.581    0         +0.0561 0         0      2,535,559       scan_reset_f7.rst
+F8     9296619      layout       +0.579    0         +0.051  0         .      2,535,040       clock_f8.rst
+F9     0ef4b1f      layout       +0.579    0         +0.055  0         .      2,533,320       clock_f8.rst
 Z1     fa6dcbd      simulation   .         .         .       .         .      .               zero_delay.rst
 LT1    7016c9c      simulation   .         .         .       .         .      .               latency_lt1.rst
 DN1    33813f4      drc          .         .         .       .         .      .               density_dn1.rst
@@ -172,4 +174,7 @@ views are committed in ``dfab547`` and its figures recorded in
 (``slack``); neither is signed off, since the locked bench's run
 ``test=reset_min`` fails under sign-off's simulator with the OR in place
 (``signoff/pending``, ``tool:`` rows).
+F8 and F9 were stopped after the layout; their slack and hold are the
+flow's final report at the slow and fast corners, and their area is the
+final design area that OpenROAD reports.
 A dot means that the run gives no such figure.

@@ -96,13 +96,16 @@ Open:
   `logic_cells`).
 - clk tree cells and routed hold cells: F7 has 2,301 clk tree cells
   (bound 2,200; release 1.2 had 2,146) and 191 routed hold cells (bound
-  100; release 1.2 had 78). F7's tree came out about 0.15 ns later than
-  release 1.2's (registers at 2.149 to 2.767 ns before the clock balance,
-  against 1.950 to 2.658), and three SRAM clocks arrive after the flops'
-  mean (offsets up to +0.158 ns, where release 1.2's were all early), so
-  hold repair delays their data and address pins. Why the tree is later,
-  and which stage added the extra tree cells, is not known; the netlist
-  differs from release 1.2's by two OR gates, which moved the placement.
+  100; release 1.2 had 78). The cause is found (runs F8 and F9,
+  `runs/clock_f8.rst`): the tree step moved a late clock gate onto a net
+  1,018 um away without timing the move, its 256 registers came later and
+  set the balance window's top, and the balance padded the rest up to it.
+  Undoing that move (F8) cut the tree cells to 2,232, but the second
+  balance pass then padded the pass-through and tile input registers past
+  the registers' mean, which their input ports' hold budgets do not allow,
+  and 436 (F8) and 328 (F9) hold buffers went in after routing. The flow
+  is that of F7 again; leaving the port registers out of the balance pads
+  is the next step, not run.
 - Metal-only changes were rehearsed on release 1.2 (runs E1 and E2: a
   new state bit, and a spare flop put into a scan chain; routed, timed,
   census and sign-off's `frozen` passing), but neither had sign-off's
