@@ -13,7 +13,7 @@ Sign-off checks density only when its ``[decks]`` table asks for it, and
 the project's configuration does not, because the block carries no fill.
 Run DN1 measured the densities of F7's final GDS for the integration notes.
 It is ``signoff run`` with ``--only drc`` on a scratch copy of
-``signoff/kokomo_spp.toml`` with these two lines added, on 27 December with
+``signoff/kokomo_spp.toml`` with these two lines added, on 26 December with
 ``signoff`` 1.6d, from the project's checkout with its build folder linked
 to F7's:
 

@@ -20,7 +20,7 @@ that case.
 ======
 
 LT1 is ``make latency`` (``tests/latency/run.sh``, Verilator 5.046, the RTL
-at N = 32) on 27 December. The testbench sends a full tile to the idle
+at N = 32) on 26 December. The testbench sends a full tile to the idle
 block and then a second tile, the last of its accumulation, with
 ``m_result_tready`` held high. One sweep steps the idle gap before the
 second tile, and another holds back its last beat, so that the tile ends at

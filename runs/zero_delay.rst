@@ -21,7 +21,7 @@ the simulator.
 2. Run
 ======
 
-Z1 is ``runs/zero_delay/run.sh`` on 27 December with the installed tools.
+Z1 is ``runs/zero_delay/run.sh`` on 26 December with the installed tools.
 ``zero_delay.sv`` holds a two-flop synchronizer cleared by ``rst_n |
 scan_mode`` and one register cleared by the synchronizer's output ORed with
 ``scan_mode``, as in ``rtl/kokomo_spp.sv``. Its bench asserts ``rst_n``
@@ -62,7 +62,7 @@ The design therefore behaves as specified: every output with a reset value
 takes it as ``rst_n`` falls. The fault is the simulator's, which is the
 reason that the rows of ``signoff/pending`` for ``bench``, ``gatesim``,
 ``coverage`` and ``mutants`` start with ``tool:``. The same check run again
-with ``signoff`` 1.6d at the start of 27 December failed in the same six
+with ``signoff`` 1.6d at 23:31 UTC on 26 December failed in the same six
 resets.
 
 4. Not done
