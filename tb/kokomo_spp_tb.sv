@@ -875,7 +875,9 @@ module kokomo_spp_tb;
     task automatic pulse_resets(input bit core, input bit ring, input real length_ns);
         real start;
         start = reset_start($realtime, length_ns);
-        #(start - $realtime);
+        // No #0 before a reset pin changes: Verilator then leaves the logic
+        // between the pin and the clears stale until its next evaluation.
+        if (start > $realtime) #(start - $realtime);
         assert_resets(core, ring);
         #(start + length_ns - $realtime);
         if (core) rst_n = 1'b1;

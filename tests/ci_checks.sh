@@ -23,8 +23,6 @@ step model    python3 tests/test_model.py
 step tables   python3 model/gen_tables.py --check
 step spares   python3 tests/spares/test_census.py
 step function signoff run signoff/kokomo_spp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-# Stands in for the bench runs that signoff/pending holds open (tool: rows)
-step bench_stand_in tests/bench_stand_in/run.sh rtl
 step reset_x  make reset-x-rtl
 step latency  make latency
 step flow     make place check-place picture

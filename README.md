@@ -70,24 +70,15 @@ is not PASS (first item below).
 
 Open:
 
-- Sign-off of F7 is open on four checks. The bench waits `#(start -
-  $realtime)` before it asserts a reset, which is `#0` when the start
-  needs no moving, and Verilator 5.046, which sign-off's bench, gatesim,
-  coverage and mutants checks run, does not evaluate the OR of `rst_n` and
-  `scan_mode` after that resumption until its next evaluation, the
-  bench's own 0.05 ns later; six of run `test=reset_min`'s 16 resets then
-  see `s_tile_tready` still high. Icarus clears at once, and so does
-  Verilator after a non-zero wait or with `scan_mode` tied low (run Z1,
-  `runs/zero_delay.rst`, with `signoff` 1.6d). The bench is locked, so
-  the rows of `signoff/pending` that start with `tool:` hold the four
-  checks open.
-  Standing in, `tests/bench_stand_in/run.sh` runs the locked bench with
-  that one wait skipped when it is zero: every run passes on the RTL (in
-  CI) and on F7's final netlist (12 runs each); with the locked bench
-  unchanged it fails `test=reset_min`, as sign-off does. Coverage and
-  mutants have no own stand-in. A design that passes the locked bench
-  would keep the four synchronizer flops out of the chains with their
-  clears on the pins, leaving them without scan, and was not taken.
+- Sign-off of F7 was open on four checks (bench run `test=reset_min`,
+  gatesim, coverage and mutants) because the locked bench resumed from
+  `#0` before it asserted a reset, and Verilator 5.046 left the OR of
+  `rst_n` and `scan_mode` stale until its next evaluation (run Z1,
+  `runs/zero_delay.rst`). The locked bench now skips that wait when it is
+  zero; with it, `signoff run --only lock,design,bench` on the RTL passed
+  16 of 16 runs (27 December, signoff 1.6d), and the `tool:` rows and the
+  bench stand-in are gone. F7 has not had a whole sign-off run with the
+  new bench.
 - Spare reach: six groups within 400 um of every logic cell needs about
   160 groups against the area cap's 120; 83.7% of logic cells have them in
   F7, the worst at 626 um (`signoff/pending`, row `spare_reach`), so `make
@@ -150,8 +141,7 @@ they are not set).
 
 The test command is `make ci`, which `.ci/run` calls: the model's tests, the
 table check, `signoff run signoff/kokomo_spp.toml --only
-lock,design,bench,coverage,mutants`, the bench stand-in on the RTL
-(`tests/bench_stand_in/run.sh rtl`), the spare census test, the reset X
+lock,design,bench,coverage,mutants`, the spare census test, the reset X
 simulation, the latency sweep (`make latency`), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check.
 `make signoff` builds everything to GDS in `build/kokomo_spp` (OpenROAD at 8
