@@ -127,6 +127,10 @@ clean:
 
 FORCE:
 
+# The routed layout: release 1.2's database with the reset mend
+# (release_eco, flow/reset_eco.mk) or a new layout of this tree (rtl)
+LAYOUT ?= release_eco
+
 # ----------------------------------------------------------------------------
 # Later stages, one fragment each
 # ----------------------------------------------------------------------------

@@ -60,3 +60,26 @@ clock-cells:
 	CLOCK_CELLS_ODB=$(CENSUS_ODB) CLOCK_CELLS_OUT=$(REPORTS)/clock_cells.rpt $(OPENROAD) flow/clock_cells.tcl > $(LOGS)/clock_cells.log
 	HOLD_CELLS_ODB=$(CENSUS_ODB) HOLD_CELLS_OUT=$(REPORTS)/hold_cells.rpt $(OPENROAD) flow/hold_cells.tcl > $(LOGS)/hold_cells.log
 	@cat $(REPORTS)/clock_cells.rpt $(REPORTS)/hold_cells.rpt
+
+# ----------------------------------------------------------------------------
+# Tree and hold cell bounds
+# ----------------------------------------------------------------------------
+
+# Release 1.2's figures (run F5: 2,146 tree cells, 78 routed hold cells) are
+# the bounds of every later layout. The routed hold cells are those of the
+# final database that the detailed route stage's database lacks; with
+# LAYOUT = release_eco that stage is release 1.2's (flow/reset_eco.mk).
+MAX_TREE_CELLS        := 2200
+MAX_ROUTED_HOLD_CELLS := 100
+ROUTE_ODB ?= $(if $(filter release_eco,$(LAYOUT)),$(BASE_BUILD),$(BUILD_DIR))/9_route.odb
+
+.PHONY: cell-bounds
+
+cell-bounds: clock-cells
+	@test -s $(ROUTE_ODB) || { echo "no database $(ROUTE_ODB)"; exit 1; }
+	HOLD_CELLS_ODB=$(ROUTE_ODB) HOLD_CELLS_OUT=$(REPORTS)/hold_cells_route.rpt HOLD_CELLS_NAMES=$(REPORTS)/hold_cells_route.txt \
+	    $(OPENROAD) flow/hold_cells.tcl > $(LOGS)/hold_cells_route.log
+	HOLD_CELLS_ODB=$(CENSUS_ODB) HOLD_CELLS_OUT=$(REPORTS)/hold_cells.rpt HOLD_CELLS_NAMES=$(REPORTS)/hold_cells_final.txt \
+	    $(OPENROAD) flow/hold_cells.tcl > $(LOGS)/hold_cells_final.log
+	python3 flow/cell_bounds.py $(REPORTS)/clock_cells.rpt $(REPORTS)/hold_cells_route.txt $(REPORTS)/hold_cells_final.txt \
+	    --max-tree $(MAX_TREE_CELLS) --max-routed-hold $(MAX_ROUTED_HOLD_CELLS) | tee $(REPORTS)/cell_bounds.txt

@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] config_route.tcl]
 set_thread_count $thread_count
 
-read_db $build_dir/9_eco_setup.odb
+# FINAL_INPUT_ODB: the last eco stage's database (flow/route.mk)
+read_db $::env(FINAL_INPUT_ODB)
 
 define_corners slow fast
 read_liberty -corner slow $cell_lib

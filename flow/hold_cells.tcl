@@ -5,6 +5,9 @@
 # Reads HOLD_CELLS_ODB and writes HOLD_CELLS_OUT: the hold cells that the
 # repair steps named (hold*, eco_hold_*, eco_setup_hold_*) by master, and
 # those of them that lead to an SRAM input pin through other hold cells.
+# With HOLD_CELLS_NAMES set, it also writes the hold cells' names there,
+# one a line, so that two stages' databases can be compared: the global
+# route stage and the eco stage name their cells alike (hold<N>).
 
 read_db $::env(HOLD_CELLS_ODB)
 set block [ord::get_db_block]
@@ -55,3 +58,13 @@ foreach master [lsort [dict keys $by_master]] {
 }
 close $handle
 puts "hold cells: $total, $sram_total to SRAM pins"
+
+if {[info exists ::env(HOLD_CELLS_NAMES)]} {
+    set handle [open $::env(HOLD_CELLS_NAMES) w]
+    foreach inst [$block getInsts] {
+        if {[hold_cell $inst]} {
+            puts $handle [$inst getName]
+        }
+    }
+    close $handle
+}

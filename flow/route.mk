@@ -127,11 +127,21 @@ $(STAMPS)/eco_setup: $(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/9_eco.spef FORCE
 $(BUILD_DIR)/9_eco_setup.odb: $(STAMPS)/eco_setup
 	$(call run,9_eco_setup,$(OPENROAD) flow/eco_setup.tcl)
 
-$(STAMPS)/final: $(BUILD_DIR)/9_eco_setup.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_eco_setup.odb flow/final.tcl flow/corner_spef.tcl $(SDC) $(ROUTE_CONFIG))
+# The final stage reads the last eco stage of this tree's layout, or
+# release 1.2's database with the reset mend (flow/reset_eco.mk).
+ifeq ($(LAYOUT),rtl)
+FINAL_INPUT := $(BUILD_DIR)/9_eco_setup.odb
+else ifeq ($(LAYOUT),release_eco)
+FINAL_INPUT := $(BUILD_DIR)/9_reset_eco.odb
+else
+$(error LAYOUT is rtl or release_eco, not '$(LAYOUT)')
+endif
+
+$(STAMPS)/final: $(FINAL_INPUT) FORCE
+	$(call stamp,$(FINAL_INPUT) flow/final.tcl flow/corner_spef.tcl $(SDC) $(ROUTE_CONFIG))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
-	$(call run,10_final,$(OPENROAD) flow/final.tcl)
+	$(call run,10_final,FINAL_INPUT_ODB=$(FINAL_INPUT) $(OPENROAD) flow/final.tcl)
 
 # The layer file finds the LEFs relative to the DEF's folder, so it is
 # written next to final.def; streamed from elsewhere the GDS would lose its

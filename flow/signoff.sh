@@ -42,6 +42,7 @@ step spares       make spare-census
 step spare_reach  make spare-reach
 step reset_x      make reset-x
 step clocks       make clock-report
+step cell_bounds  make cell-bounds
 step power        make views
 step grid_current make grid-current
 step views_check  make views-check

@@ -12,8 +12,10 @@ $(STAMPS)/spares: $(BUILD_DIR)/6_stitch.odb FORCE
 $(BUILD_DIR)/6_spares.odb: $(STAMPS)/spares
 	$(call run,6_spares,$(OPENROAD) flow/spares.tcl)
 
-# The final database against the one that created the spares
+# The final database against the one that created the spares: with LAYOUT
+# = release_eco, release 1.2's spare stage (flow/reset_eco.mk)
 SPARE_FINAL_DUMP := $(BUILD_DIR)/final_spares.tsv
+SPARE_PLAN_DIR   := $(if $(filter release_eco,$(LAYOUT)),$(BASE_BUILD),$(BUILD_DIR))
 
 $(STAMPS)/spare_dump: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/final.odb flow/spare_dump.tcl)
@@ -21,8 +23,8 @@ $(STAMPS)/spare_dump: $(BUILD_DIR)/final.odb FORCE
 $(SPARE_FINAL_DUMP): $(STAMPS)/spare_dump
 	$(call run,spare_dump,SPARE_ODB=$(BUILD_DIR)/final.odb SPARE_DUMP=$@ $(OPENROAD) flow/spare_dump.tcl)
 
-spare-census: $(SPARE_FINAL_DUMP) $(BUILD_DIR)/6_spares.odb flow/spare_used.tsv
-	python3 flow/spare_census.py census $(BUILD_DIR)/6_spares.tsv $(SPARE_FINAL_DUMP) \
+spare-census: $(SPARE_FINAL_DUMP) $(SPARE_PLAN_DIR)/6_spares.odb flow/spare_used.tsv
+	python3 flow/spare_census.py census $(SPARE_PLAN_DIR)/6_spares.tsv $(SPARE_FINAL_DUMP) \
 	    --used flow/spare_used.tsv --start-name 6_spares.odb --final-name final.odb --out $(REPORTS)/spare_census.rpt
 
 spare-reach: $(SPARE_FINAL_DUMP)
@@ -39,7 +41,7 @@ SPARE_CHANGE_DIR := $(BUILD_DIR)/$(SPARE_CHANGE)
 
 # It reads the databases as they are and never rebuilds them.
 spare-change:
-	@test -f $(BUILD_DIR)/final.odb -a -f $(BUILD_DIR)/6_spares.tsv || { echo "spare-change: no final database in $(BUILD_DIR)"; exit 1; }
+	@test -f $(BUILD_DIR)/final.odb -a -f $(SPARE_PLAN_DIR)/6_spares.tsv || { echo "spare-change: no final database in $(BUILD_DIR)"; exit 1; }
 	@mkdir -p $(SPARE_CHANGE_DIR)/logs
 	SPARE_INPUT_ODB=$(BUILD_DIR)/final.odb SPARE_EDITS=flow/$(SPARE_CHANGE)_edits.txt \
 	    SPARE_OUTPUT_ODB=$(SPARE_CHANGE_DIR)/connected.odb \
@@ -51,7 +53,7 @@ spare-change:
 	tail -6 $(SPARE_CHANGE_DIR)/logs/route.log
 	SPARE_ODB=$(SPARE_CHANGE_DIR)/final.odb SPARE_DUMP=$(SPARE_CHANGE_DIR)/final_spares.tsv \
 	    $(OPENROAD) flow/spare_dump.tcl > $(SPARE_CHANGE_DIR)/logs/dump.log 2>&1
-	python3 flow/spare_census.py census $(BUILD_DIR)/6_spares.tsv $(SPARE_CHANGE_DIR)/final_spares.tsv \
+	python3 flow/spare_census.py census $(SPARE_PLAN_DIR)/6_spares.tsv $(SPARE_CHANGE_DIR)/final_spares.tsv \
 	    --used flow/$(SPARE_CHANGE)_used.tsv --start-name 6_spares.odb --final-name $(SPARE_CHANGE)/final.odb \
 	    --out $(SPARE_CHANGE_DIR)/reports/spare_census.rpt
 	EXTRACT_ODB=$(SPARE_CHANGE_DIR)/final.odb EXTRACT_SPEF=$(SPARE_CHANGE_DIR)/final.spef \

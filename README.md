@@ -155,6 +155,8 @@ hand-off views. The RTL is that of commit `98dc625` (`design.json` of
 | `make place`, `make stitch`, `make spares` | synthesis, scan, floorplan, grid and placement; the four scan chains; the spare cell groups |
 | `make cts`, `make groute`, `make route` | clock tree with repair; global route with slew, timing and hold repair and antenna diodes; detailed route and fill |
 | `make eco`, `make final`, `make gds` | routed eco stages (leaf buffers, clock balance, repair, setup pass); final database, netlist and SPEF; GDS and picture |
+| `make base`, `make reset-eco` | release 1.2's layout rebuilt from commit `3d5918d` in `build/base`; the reset mend made on it (`flow/reset_eco.tcl`), the input of `make final` while `LAYOUT` is `release_eco` (the default; `LAYOUT=rtl` takes this tree's own route and eco stages) |
+| `make cell-bounds` | clk tree cells (at most 2,200) and hold cells added after detailed routing (at most 100) of the final database |
 | `make signoff`, `make views` | all of the above with sign-off and the project's checks; every hand-off view |
 | `make check-floorplan`, `make early` | floorplan targets; `signoff run --early` on the placed database |
 | `make spare-census`, `make spare-reach` | the final database's spares against their stage; the reach of a change |
