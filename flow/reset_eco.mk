@@ -34,8 +34,11 @@ $(BASE_ROOT)/Makefile: $(STAMPS)/base_tree
 
 # Its own make decides what to run again; the environment of this make
 # would otherwise name this tree's design and build folder.
-$(BASE_BUILD)/final.odb $(BASE_BUILD)/final.spef: $(BASE_ROOT)/Makefile FORCE
+$(BASE_BUILD)/final.odb: $(BASE_ROOT)/Makefile FORCE
 	env -u DESIGN_JSON -u BUILD_DIR -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_ROOT) gds
+
+# Its final stage writes the extraction beside the database
+$(BASE_BUILD)/final.spef: $(BASE_BUILD)/final.odb ;
 
 # The synthesized netlist of this tree's RTL is sign-off's netlist for the
 # equivalence of the final database, so the stage needs it first.
