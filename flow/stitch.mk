@@ -19,5 +19,9 @@ scan-shift: $(BUILD_DIR)/6_stitch.odb
 
 .PHONY: scan-shift-final
 
+# The chain lengths come from the stitch stage of the layout's own build:
+# release 1.2's with LAYOUT = release_eco (flow/reset_eco.mk)
+STITCH_REPORT := $(if $(filter release_eco,$(LAYOUT)),$(BASE_BUILD),$(BUILD_DIR))/reports/stitch.rpt
+
 scan-shift-final: $(BUILD_DIR)/final.odb
-	STITCH_ODB=$(BUILD_DIR)/final.odb SCAN_DIR=$(CURDIR)/build/scan_shift_final tests/scan/run_shift.sh
+	STITCH_ODB=$(BUILD_DIR)/final.odb STITCH_REPORT=$(STITCH_REPORT) SCAN_DIR=$(CURDIR)/build/scan_shift_final tests/scan/run_shift.sh

@@ -7,7 +7,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 stitch_odb=${STITCH_ODB:-$root/build/kokomo_spp/6_stitch.odb}
-stitch_report=$(dirname "$stitch_odb")/reports/stitch.rpt
+# The stitch stage's report gives the chain lengths; with release 1.2's
+# layout under the reset mend it lies in release 1.2's build (STITCH_REPORT)
+stitch_report=${STITCH_REPORT:-$(dirname "$stitch_odb")/reports/stitch.rpt}
 work_dir=${SCAN_DIR:-$root/build/scan_shift}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
