@@ -18,17 +18,19 @@ interface datasheet, and the processing in the Kokomo-SPP design
 specification. These notes give what the chip must provide around the
 block.
 
-These notes are for the block of run F7 (``make signoff`` in a fresh clone
-of commit 33813f4, views committed in dfab547), whose views the repository
-holds; every figure below comes from F7 unless another run is named. F7's
-sign-off is not PASS: four checks stay open on the bench's simulator fault
-that the README gives, so F7 is not a release, and the last release is 1.2
-(commit f25f8b7). In F7 no flop is cleared by a reset pin while
-``scan_mode`` is 1, so the scan chains shift whatever ``rst_n`` and
-``ring_rst_n`` do (section 8.2). Its layout lies inside release 1.0's
-outline, and its pins, LEF abstract and scan chain lengths are those of
-release 1.0 (R12), whose pins and LEF are R10's. The run table of the
-repository lists the runs.
+These notes are for the block of run F10 (``make gds`` in the project's
+checkout on commit 9e3630b, views committed in 1c4e3b7, signed off with
+``--release`` on 1d30a2f), whose views the repository holds; every figure
+below comes from F10 unless another run is named. F10 is release 1.2's
+layout (run F5, rebuilt from commit 3d5918d) with one OR gate added in
+front of each reset synchronizer's clear, so that no flop is cleared by a
+reset pin while ``scan_mode`` is 1 and the scan chains shift whatever
+``rst_n`` and ``ring_rst_n`` do (section 8.2). Every other cell, the clock
+tree and the spare cells are release 1.2's, so every figure below that
+does not involve the two reset pins equals release 1.2's. Its layout lies
+inside release 1.0's outline, and its pins, LEF abstract and scan chain
+lengths are those of release 1.0 (R12), whose pins and LEF are R10's. The
+run table of the repository lists the runs.
 
 2. Pins
 =======
@@ -118,8 +120,8 @@ The only signals between the two domains are the configuration handshake
 and the reset states, all synchronized inside the block, so the chip needs
 no phase relation between the clocks in the functional mode. The ring clock
 drives only the ring node and its register copy, 87 flops and one scan
-lockup latch behind 21 buffers and 6 clock gates. ``clk`` drives
-10,186 flops and the seven SRAM macros behind 2,301 buffers and delay
+lockup latch behind 20 buffers and 6 clock gates. ``clk`` drives
+10,186 flops and the seven SRAM macros behind 2,146 buffers and delay
 cells and 186 clock gates. The 240 spare flops have their clock pins tied
 low. In the shift mode both clocks must come from one tester source at 40 ns,
 because the scan chains cross from the ``ring_clk`` flops to the ``clk``
@@ -134,22 +136,22 @@ with derates of 0.95 (early) and 1.05 (late) on cell and net delays.
 The clock insertion delay from each clock pin to the block's clock sinks is
 given in the following table for the slow corner (1.08 V, 125 C) and the
 fast corner (1.32 V, -40 C, SRAM macros at -55 C). The figures are those of
-the project's clock report on F7's final database with its extracted
+the project's clock report on F10's final database with its extracted
 parasitics, read with sign-off's capacitance scale of each corner (1.12 slow,
 0.88 fast), over every flop, latch and SRAM clock pin.
 
 ==============  ======  ==========  ==========  ==========
 Clock           Corner  Min (ns)    Mean (ns)   Max (ns)
 ==============  ======  ==========  ==========  ==========
-``clk``         slow    2.035       2.364       2.646
-``clk``         fast    0.813       0.939       1.097
-``ring_clk``    slow    0.426       0.770       0.890
-``ring_clk``    fast    0.178       0.316       0.364
+``clk``         slow    1.747       2.145       2.464
+``clk``         fast    0.698       0.857       1.029
+``ring_clk``    slow    0.440       0.765       0.890
+``ring_clk``    fast    0.182       0.315       0.365
 ==============  ======  ==========  ==========  ==========
 
-The minimum of ``clk`` is at the clock pin of the SRAM macro ``u_ct_v``;
-the earliest ``clk`` flop arrives at 2.218 ns at the slow corner, so the
-flops lie within 0.428 ns.
+The minimum of ``clk`` is at the clock pin of the SRAM macro
+``u_spectrum``; the earliest ``clk`` flop arrives at 1.985 ns at the slow
+corner, so the flops lie within 0.479 ns.
 
 The Liberty views of section 9 carry the insertion delay that the chip
 balances to: the clock arrival at the registers of the port paths, as
@@ -161,16 +163,16 @@ ports loaded as the chip loads them.
 ==============  ======  ==========  ==========
 Clock           Corner  Min (ns)    Max (ns)
 ==============  ======  ==========  ==========
-``clk``         slow    2.038       2.253
-``clk``         fast    0.819       0.905
-``ring_clk``    slow    0.613       0.678
-``ring_clk``    fast    0.251       0.278
+``clk``         slow    1.809       2.000
+``clk``         fast    0.733       0.810
+``ring_clk``    slow    0.597       0.660
+``ring_clk``    fast    0.245       0.271
 ==============  ======  ==========  ==========
 
 The port budgets of section 4 are counted from the clock arrival at the
 block register closest to the mean, and every register on a port path lies
-within 0.146 ns of the mean at the slow corner (sign-off; the bound is
-0.5 ns), and every ``ring_clk`` port register within 0.336 ns (bound 1.5
+within 0.159 ns of the mean at the slow corner (sign-off; the bound is
+0.5 ns), and every ``ring_clk`` port register within 0.325 ns (bound 1.5
 ns). The chip must therefore clock its own registers on these paths
 within the Liberty views' window after the edge at the block's clock pin;
 a chip timed with the Liberty views gets these delays from them.
@@ -275,8 +277,8 @@ pin shape as a source).
 =====  =========  ==================
 Rail   Drop       Left to the chip
 =====  =========  ==================
-VDD    0.098%     2.902% (34.8 mV)
-VSS    0.081%     2.919% (35.0 mV)
+VDD    0.094%     2.906% (34.9 mV)
+VSS    0.090%     2.910% (34.9 mV)
 =====  =========  ==================
 
 6.3 Fill
@@ -284,8 +286,10 @@ VSS    0.081%     2.919% (35.0 mV)
 
 The block holds filler and decap cells in its rows but no Activ, GatPoly or
 metal fill, so it does not meet the kit's density rules alone. The
-densities over the whole block, from the kit's density deck on the final
-GDS (run DN1), are given in the following table.
+densities over the whole block, from the kit's density deck on run F7's
+final GDS (run DN1), are given in the following table. F10's GDS was not
+run through the deck; its layout is release 1.2's, which differs from F7's
+in placement and wiring, so its densities differ somewhat from these.
 
 ==========  ========  =============  =====================================
 Layer       Density   Kit's bounds   800 x 800 um windows flagged at 25%
@@ -312,7 +316,7 @@ place and time it flat.
 The block's power at the typical corner (1.20 V, 25 C) with ``clk`` at
 8.70 ns is given in the following table for the three testbench loads, each
 with pass-through traffic. The figures come from the power reports of
-section 9, written by ``make views`` on F7's final database and SPEF. The
+section 9, written by ``make views`` on F10's final database and SPEF. The
 SRAM macros have a typical power model only, so every figure that includes
 them is an estimate. The chip grid must be sized for the sustained
 load.
@@ -321,14 +325,14 @@ load.
 Load       Standard cells  SRAM macros     Total           Clock network
            (mW)            (mW, estimate)  (mW, estimate)  (mW)
 =========  ==============  ==============  ==============  ==============
-sustained  81.15           22.52           103.66          32.65
-half       45.10           6.66            51.76           18.57
-idle       10.03           0.002           10.03           4.62
+sustained  81.42           22.52           103.94          32.37
+half       45.15           6.66            51.81           18.26
+idle       9.84            0.002           9.85            4.24
 =========  ==============  ==============  ==============  ==============
 
-Idle and half-load standard-cell power are 12.4% and 55.6% of the
+Idle and half-load standard-cell power are 12.1% and 55.5% of the
 sustained figure. The clock network (clock buffers and delay cells, clock
-gates, clock wires and the flops' clock pins) takes 46.0% of the idle
+gates, clock wires and the flops' clock pins) takes 43.1% of the idle
 standard-cell power. The spare cells draw 0.0003 mW in each run.
 
 7. Resets
@@ -394,7 +398,7 @@ Chain  Flops   Lockup latches
 In the shift mode both clocks run at 40 ns from one source, ``rst_n`` and
 ``ring_rst_n`` have no effect (``scan_mode`` keeps every flop's clear
 inactive, the reset synchronizers' own flops included), and the
-pass-through outputs toggle with the chains. The shift simulation of F7's
+pass-through outputs toggle with the chains. The shift simulation of F10's
 final netlist passes on all four chains with both reset pins high, with
 ``rst_n`` held low and with ``ring_rst_n`` held low; the 240 spare flops
 are in no chain.
@@ -450,11 +454,12 @@ the block's first clock buffer. The Liberty views, the view SDCs and the
 flat timing of the check read each corner's parasitics with sign-off's
 capacitance scale, and the views read the parasitics again after the port
 loads are set and keep the clock ports loaded while the model is written.
-Each view is written in a session of its own, with one corner loaded. On F7's
+Each view is written in a session of its own, with one corner loaded. On F10's
 final database the check passes at both corners, with worst differences
-of -0.4 ps setup (``ring_in_data[2]``) and +0.4 ps hold
-(``pt_in_data[46]``) at the slow corner and -0.1 ps setup and +0.1 ps hold
-at the fast one.
+of -0.6 ps setup (``m_result_tready``) and +0.5 ps hold
+(``s_tile_tvalid``) at the slow corner and -0.1 ps setup
+(``m_result_tready``) and +0.1 ps hold (``pt_in_data[56]``) at the fast
+one.
 
 10. Pin list
 ============
@@ -954,7 +959,7 @@ late change of function can be made in the metal layers alone. Each group
 holds two scan flops with reset (``sg13g2_sdfrbpq_1``), an inverter, a
 buffer, two NAND2, two NOR2, an XOR2, a MUX2, an A21OI and an O21AI, with
 one tie-high and three tie-low cells of its own. The inventory of
-F7 (census of its final database) is given by kind in the following
+F10 (census of its final database) is given by kind in the following
 table.
 
 ====================  =====
@@ -980,26 +985,25 @@ the following table.
 ====================  ======
 Region                Groups
 ====================  ======
-``u_recohere``        21
-``u_corner_turn``     17
-``u_cross_spectral``  15
-``u_fft``             14
-``u_accumulator``     12
-``u_result_out``      12
-``u_moments``         10
-``u_ring_node``       10
-``u_passthrough``     3
-``u_regs``            1
+``u_corner_turn``     20
+``u_accumulator``     19
+``u_recohere``        19
+``u_cross_spectral``  16
+``u_fft``             15
+``u_result_out``      9
+``u_moments``         7
+``u_ring_node``       6
+``u_passthrough``     2
 ``u_tile_in``         1
-no register near      4
+no register near      6
 ====================  ======
 
-In F7's final database every logic cell has a complete group within 178.1
+In F10's final database every logic cell has a complete group within 178.0
 um (Manhattan, to the group's farthest cell), and every register of the
 ring node and register file, of the result output register and of the tile
 reader's framing has two within 100 um. Six groups, which hold the 8 flops
-and 60 gates of a small change, lie within 400 um of 83.7% of the logic
-cells, and within 626 um of every one; this misses the specification's
+and 60 gates of a small change, lie within 400 um of 88.6% of the logic
+cells, and within 561.2 um of every one; this misses the specification's
 400 um for every cell and stands as an open item of the release. The
 census of that database found every spare as its stage placed it.
 
@@ -1030,6 +1034,6 @@ minutes with no router or antenna violation, no cell moved, census and
 +0.169 ns at the fast corner without a delay cell, and the shift
 simulation passed. Their edit files (``flow/spare_rehearsal_edits.txt``,
 ``flow/spare_chain_edits.txt`` and their ``_used.tsv`` lists) name release
-1.2's cells and run at commit bf00cb9 on release 1.2's build; they were
-not run on F7. The full procedure is in section 13.1 of the
+1.2's cells, which F10 keeps, and ran at commit bf00cb9 on release
+1.2's build; they were not run on F10. The full procedure is in section 13.1 of the
 specification.

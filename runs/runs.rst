@@ -72,6 +72,8 @@ F9     0ef4b1f      layout       +0.579    0         +0.055  0         .      2,
 Z1     fa6dcbd      simulation   .         .         .       .         .      .               zero_delay.rst
 LT1    7016c9c      simulation   .         .         .       .         .      .               latency_lt1.rst
 DN1    33813f4      drc          .         .         .       .         .      .               density_dn1.rst
+E3     scratch      eco          +0.581    0         +0.056  .         .      .               reset_eco_f10.rst
+F10    1d30a2f      release      +0.539    0         +0.0605 0         0      2,537,000       reset_eco_f10.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the
@@ -177,4 +179,13 @@ views are committed in ``dfab547`` and its figures recorded in
 F8 and F9 were stopped after the layout; their slack and hold are the
 flow's final report at the slow and fast corners, and their area is the
 final design area that OpenROAD reports.
+E3 ran the reset ECO script (``flow/reset_eco.tcl``) on a scratch copy of
+F7's final database with the reset mend taken out; its slack and hold are
+the flow's final report. F10 is release 1.2's layout rebuilt from
+``3d5918d`` in the project's checkout (not a fresh clone), with the reset
+mend made on it by ``make reset-eco`` on ``9e3630b``; its views are
+committed in ``1c4e3b7``, its figures recorded in ``1d30a2f``, and its
+release run on ``1d30a2f`` read SIGNOFF PASS. Its area is OpenROAD's
+design area of the final database (F5's 2,536,982 um2 with the two OR
+gates).
 A dot means that the run gives no such figure.

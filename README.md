@@ -10,111 +10,105 @@ also carries the receiver's raw 128-bit bus from west to east in exactly two
 cycles. The block holds seven SRAM macros, about 91,000 standard cells at
 FFT_POINTS = 32, and 120 groups of spare cells for metal-only changes.
 
-![Routed design](runs/run_f7.png)
+![Routed design](runs/run_f10.png)
 
-Metal3 to TopMetal1 of run F7: the corner-turn banks on the
+Metal3 to TopMetal1 of run F10: the corner-turn banks on the
 north edge, the accumulator stack and the spectrum store on the south-east,
 the logic in the west strip and middle band, and the TopMetal1 straps.
 
 ## Status
 
-The repository holds the design of run F7, which is not signed off. F7
-clears the reset synchronizers through `scan_mode`, so that the scan
-chains shift whatever `rst_n` and `ring_rst_n` do: `make signoff` in a
-fresh clone of commit `33813f4` built it to GDS, its views are committed
-in `dfab547` and its figures recorded in `5e7e768`. The release run
-(`signoff run signoff/kokomo_spp.toml --release` on commit `e5dd945` with
-F7's build) read SIGNOFF FAIL, 27 checks passed and bench, coverage,
-mutants and gatesim failed, and the whole run without `--release` on
-commit `4217a6b` read SIGNOFF OPEN on the same four checks, which
-`signoff/pending` lists: the bench's run `test=reset_min` fails under
-the simulator that sign-off runs, and with it the gate-level runs, coverage
-and mutants (Open, first item). The last signed-off release is 1.2
-(commit `f25f8b7`, run F5), in which a low reset pin clears the reset
-synchronizers' flops inside the chains during the shift. The figures below
-come from F7's sign-off runs and from the project's scripts in F7's `make
-signoff` (record `runs/scan_reset_f7.rst`).
+The repository holds the design of run F10, signed off:
+`signoff run signoff/kokomo_spp.toml --release` on commit `1d30a2f` with
+F10's build read SIGNOFF PASS (31 checks passed; `frozen`, `levels` and
+`faults` not applicable; 27 December, signoff 1.6d; excerpt in
+`runs/reset_eco_f10/release_run.txt`). F10 is release 1.2's layout (run
+F5, rebuilt from commit `3d5918d` by `make base`) with the reset mend of
+the RTL made on it as an ECO (`flow/reset_eco.tcl`): each reset
+synchronizer is cleared by its pin ORed with `scan_mode`, through one new
+OR gate, so the scan chains shift whatever `rst_n` and `ring_rst_n` do,
+and release 1.2's clock tree, hold cells and spare cells are kept. Its
+views are committed in `1c4e3b7` and its figures recorded in `1d30a2f`;
+record `runs/reset_eco_f10.rst`. It has not been rebuilt in a fresh clone.
+The figures below come from that release run and from the project's
+scripts in `make signoff` on F10's build.
 
-| Target | Limit | Run F7 |
+| Target | Limit | Run F10 |
 |---|---|---|
 | Throughput `tile_cycles` | at most 2,048 | 2,048 |
-| Result latency after the last beat | at most 2,400 cycles | 2,214, the worst of `make latency` (RTL, run LT1) |
-| Testbench, coverage | BENCH PASS, 90% | 15 of 16 items, `test=reset_min` open (tool); coverage not measured on the locked bench, 98.5% of lines and 96.5% of branches with its zero wait skipped (commit `eba21b8`) |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | not measured on the locked bench; 26 of 30 and 19 of 20 with its zero wait skipped (commit `eba21b8`) |
+| Result latency after the last beat | at most 2,400 cycles | 2,214, the worst of `make latency` (RTL, run LT1); 2,212 in the bench |
+| Testbench, coverage | BENCH PASS, 90% | 16 of 16 runs; 98.5% of lines, 96.5% of branches |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30, 19 of 20 |
 | Cells | nearest 33,000; aim of 80,000 synthesized | 91,066 synthesized at N = 32 (aim missed, `signoff/pending`) |
-| Outline, pins, LEF | 1.6:1, long axis west-east; as release 1.0 | die 2677.44 x 1693.44 um, core 2637.12 x 1648.08 um; pins from release 1.0's table, LEF byte-equal to 1.0's |
-| Setup, 8.70 ns, slow corner | at least +0.38 ns, TNS 0 | +0.581 ns func, +18.436 ns shift |
-| Hold, fast corner | at least +0.05 ns, TNS 0 | +0.0561 ns func and shift |
-| Port registers near the mean arrival | 0.5 ns (clk), 1.5 ns (ring_clk) | 0.146 ns, 0.336 ns |
-| Clock slew, typical corner | at most 150 ps | 107.4 ps |
-| SRAM input slew, slow corner | 50 ps of room under 0.5952 ns | 214 ps (0.381 ns) |
-| Route, DRC, LVS | clean | 0 violations, 4.68 m; 0 markers (590 rules); 11 of 11 |
-| IR drop, grid current | 3%; LEF limits | 0.098% VDD, 0.081% VSS; Metal1 19.8%, vias 5.9% at most |
-| Sustained standard-cell power | at most 84.0 mW | 81.145 mW |
-| Idle / half of sustained | at most 14.0% / 58.0% | 12.4% / 55.6% |
+| Outline, pins, LEF | 1.6:1, long axis west-east; as release 1.0 | die 2677.44 x 1693.44 um, core 2637.12 x 1648.08 um; pins and LEF byte-equal to release 1.0's |
+| Setup, 8.70 ns, slow corner | at least +0.38 ns, TNS 0 | +0.539 ns func, +18.362 ns shift |
+| Hold, fast corner | at least +0.05 ns, TNS 0 | +0.0605 ns func and shift |
+| Port registers near the mean arrival | 0.5 ns (clk), 1.5 ns (ring_clk) | 0.159 ns, 0.325 ns |
+| Clock slew, typical corner | at most 150 ps | 108.2 ps |
+| SRAM input slew, slow corner | 50 ps of room under 0.5952 ns | 148 ps (0.4468 ns) |
+| Route, DRC, LVS | clean | 0 violations, 4.82 m; 0 markers (590 rules); 11 of 11 |
+| IR drop, grid current | 3%; LEF limits | 0.094% VDD, 0.090% VSS; Metal1 20.0%, vias 4.6% at most |
+| Sustained standard-cell power | at most 84.0 mW | 81.418 mW |
+| Idle / half of sustained | at most 14.0% / 58.0% | 12.1% / 55.5% |
 | Flops behind clock gates | at least 90% | 99.4% |
-| Clock group, sustained / idle | at most 17.0 / 4.0 mW | 13.813 / 3.398 mW |
-| clk tree buffers and delay cells | at most 2,200 | 2,301 (missed, Open) |
-| Routed eco and eco_setup hold cells | at most 100 | 191: 161 in eco, 30 in eco_setup (missed, Open) |
-| Routed eco slew repairs | at most 100 | 11 |
-| Clock tree (own bounds) | flop skew 0.5 ns, latest flop 3.0 ns, SRAMs 0.5 ns | 0.428 ns, 2.646 ns, -0.329 to +0.158 ns |
+| Clock group, sustained / idle | at most 17.0 / 4.0 mW | 13.528 / 3.021 mW |
+| clk tree buffers and delay cells | at most 2,200 | 2,146 (`make cell-bounds`) |
+| Routed eco and eco_setup hold cells | at most 100 | 78 (`make cell-bounds`: hold cells of the final database that the detailed route stage's lacks) |
+| Routed eco slew repairs | at most 100 | 16 buffers in 14 nets |
+| Clock tree (own bounds) | flop skew 0.5 ns, latest flop 3.0 ns, SRAMs 0.5 ns | 0.479 ns, 2.464 ns, -0.399 to -0.130 ns |
 | Scan | four chains within 10%, shifting with either reset pin low | 2,568 to 2,569 flops; shift simulation passes with both reset pins high, with `rst_n` low and with `ring_rst_n` low |
-| View read-back | within 50 ps | 0.4 ps slow, 0.1 ps fast |
+| View read-back | within 50 ps | 0.6 ps slow, 0.1 ps fast |
 | Spare groups and area | fixed mix, 1.5 to 2% of cell area | 120 groups of 16 cells, 29,829 um², 1.89%; census passes |
-| Spare distance | 200 um to a group; focus registers two within 100 um | 178.1 um; two for every focus register |
-| Spare reach of a change | six groups within 400 um of every logic cell | 83.7% of logic cells, worst 626 um (missed, `signoff/pending`) |
+| Spare distance | 200 um to a group; focus registers two within 100 um | 178.0 um; two for every focus register |
+| Spare reach of a change | six groups within 400 um of every logic cell | 88.6% of logic cells, worst 561.2 um (missed, `signoff/pending`) |
 
-Met by F7: every target above but the synthesized-cell aim, the spare
-reach, the clk tree cell count and the routed hold cell count. Sign-off
-is not PASS (first item below).
+Met by F10: every target above but the synthesized-cell aim and the spare
+reach, which `signoff/pending` lists and the release run does not judge.
 
 Open:
 
-- Sign-off of F7 was open on four checks (bench run `test=reset_min`,
-  gatesim, coverage and mutants) because the locked bench resumed from
-  `#0` before it asserted a reset, and Verilator 5.046 left the OR of
-  `rst_n` and `scan_mode` stale until its next evaluation (run Z1,
-  `runs/zero_delay.rst`). The locked bench now skips that wait when it is
-  zero; with it, `signoff run --only lock,design,bench` on the RTL passed
-  16 of 16 runs (27 December, signoff 1.6d), and the `tool:` rows and the
-  bench stand-in are gone. F7 has not had a whole sign-off run with the
-  new bench.
 - Spare reach: six groups within 400 um of every logic cell needs about
-  160 groups against the area cap's 120; 83.7% of logic cells have them in
-  F7, the worst at 626 um (`signoff/pending`, row `spare_reach`), so `make
-  signoff` ends on its failed step `spare_reach`.
+  160 groups against the area cap's 120; 88.6% of logic cells have them in
+  F10, as in release 1.2, the worst at 561.2 um (`signoff/pending`, row
+  `spare_reach`), so `make signoff` ends on its failed step `spare_reach`.
 - Synthesized cells stay at 91,066 against the aim of 80,000 (row
   `logic_cells`).
-- clk tree cells and routed hold cells: F7 has 2,301 clk tree cells
-  (bound 2,200; release 1.2 had 2,146) and 191 routed hold cells (bound
-  100; release 1.2 had 78). The cause is found (runs F8 and F9,
-  `runs/clock_f8.rst`): the tree step moved a late clock gate onto a net
-  1,018 um away without timing the move, its 256 registers came later and
-  set the balance window's top, and the balance padded the rest up to it.
-  Undoing that move (F8) cut the tree cells to 2,232, but the second
-  balance pass then padded the pass-through and tile input registers past
-  the registers' mean, which their input ports' hold budgets do not allow,
-  and 436 (F8) and 328 (F9) hold buffers went in after routing. The flow
-  is that of F7 again; leaving the port registers out of the balance pads
-  is the next step, not run.
+- A new layout of the RTL (`LAYOUT=rtl`, as run F7) still misses the clk
+  tree and routed hold cell bounds (F7: 2,301 and 190, `make cell-bounds`
+  fails on it). The cause is found (runs F8 and F9, `runs/clock_f8.rst`):
+  the tree step moved a late clock gate onto a net 1,018 um away without
+  timing the move, and the balance padded the rest up to its registers;
+  undoing the move (F8) cut the tree cells to 2,232, but the second balance
+  pass then padded the pass-through and tile input registers past the
+  registers' mean, and 436 (F8) and 328 (F9) hold buffers went in after
+  routing. Leaving the port registers out of the balance pads is the next
+  step, not run. F10 does not depend on it.
+- F10 was built in the project's checkout, not in a fresh clone; its
+  release 1.2 base was rebuilt from `3d5918d` and gave F5's recorded
+  figures. A change of the base commit or of the ECO script reruns only
+  the stages after it.
 - Metal-only changes were rehearsed on release 1.2 (runs E1 and E2: a
   new state bit, and a spare flop put into a scan chain; routed, timed,
   census and sign-off's `frozen` passing), but neither had sign-off's
   whole run or `equiv`. Their edit files (`flow/spare_rehearsal_edits.txt`,
   `flow/spare_chain_edits.txt` and their `_used.tsv` lists) name release
-  1.2's cells and run at commit `bf00cb9` on release 1.2's build; they were
-  not run on F7, and neither the build nor CI reads them.
-- Global route's hold repair took 45 minutes for 2 buffers in release 1.2
-  (F5); in F7 the stage took 14 minutes and inserted 318 hold buffers. The
-  cause of F5's slow repair is not found.
+  1.2's cells, which F10 keeps, and ran at commit `bf00cb9` on release
+  1.2's build; they were not run on F10, and neither the build nor CI
+  reads them.
+- Global route's hold repair took 40 to 45 minutes for 2 buffers in
+  release 1.2's build (F5, and again in F10's base); the cause is not
+  found.
 - Density: the block carries no fill, and sign-off's density rules, run
   once on F7 (run DN1), fail on Activ (32.3%), Metal1 to Metal5 (9.6 to
-  26.5%), TopMetal1 (5.6%) and TopMetal2 (none). The integration notes
-  leave the fill to the chip; the whole sign-off run does not check
-  density.
+  26.5%), TopMetal1 (5.6%) and TopMetal2 (none). F10's GDS was not run
+  through them. The integration notes leave the fill to the chip; the
+  whole sign-off run does not check density.
 
 ## Releases
 
+- Run F10 (`runs/reset_eco_f10.rst`), signed off with `--release` on
+  commit `1d30a2f`: release 1.2's layout with the reset mend, so that the
+  chains shift with either reset pin low. Its views are in the tree.
 - 1.2: run F5 (`runs/release_f5.rst`), signed off on commit `be15a2b` and
   released as `f25f8b7`; its views are in the tree at that commit. Spare
   cells, slew repair before routing, clock balance on extracted wires, and
@@ -144,7 +138,9 @@ table check, `signoff run signoff/kokomo_spp.toml --only
 lock,design,bench,coverage,mutants`, the spare census test, the reset X
 simulation, the latency sweep (`make latency`), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check.
-`make signoff` builds everything to GDS in `build/kokomo_spp` (OpenROAD at 8
+`make signoff` builds everything to GDS in `build/kokomo_spp`, with
+release 1.2's layout rebuilt in `build/base` from commit `3d5918d` (which
+needs the repository's history) and the reset mend made on it (OpenROAD at 8
 threads; a stage runs again only when its inputs' content changes), runs
 the whole `signoff run` and the project's scripts; `make views` writes the
 hand-off views. The RTL is that of commit `98dc625` (`design.json` of
