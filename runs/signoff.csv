@@ -12,5 +12,5 @@ kokomo_spp,period_ns,8.7
 kokomo_spp,power_mw,85.8287
 kokomo_spp,setup_slack_ns,0.539432
 kokomo_spp,synth_cells,91066
-kokomo_spp,timed_endpoints,44211
+kokomo_spp,timed_endpoints,44207
 kokomo_spp,wire_length_um,4.81817e+06
