@@ -286,10 +286,8 @@ VSS    0.090%     2.910% (34.9 mV)
 
 The block holds filler and decap cells in its rows but no Activ, GatPoly or
 metal fill, so it does not meet the kit's density rules alone. The
-densities over the whole block, from the kit's density deck on run F7's
-final GDS (run DN1), are given in the following table. F10's GDS was not
-run through the deck; its layout is release 1.2's, which differs from F7's
-in placement and wiring, so its densities differ somewhat from these.
+densities over the whole block, from the kit's density deck on the final
+GDS (run DN2), are given in the following table.
 
 ==========  ========  =============  =====================================
 Layer       Density   Kit's bounds   800 x 800 um windows flagged at 25%
@@ -297,10 +295,10 @@ Layer       Density   Kit's bounds   800 x 800 um windows flagged at 25%
 Activ       32.3%     35% to 55%     .
 GatPoly     21.8%     at least 15%   .
 Metal1      26.5%     35% to 60%     2
-Metal2      13.8%     35% to 60%     24
-Metal3      17.7%     35% to 60%     21
-Metal4      12.2%     35% to 60%     22
-Metal5      9.6%      35% to 60%     24
+Metal2      13.9%     35% to 60%     24
+Metal3      17.9%     35% to 60%     21
+Metal4      12.3%     35% to 60%     22
+Metal5      9.8%      35% to 60%     24
 TopMetal1   5.6%      25% to 70%     .
 TopMetal2   0.0%      25% to 70%     .
 ==========  ========  =============  =====================================

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. density_dn1.rst : run DN1, the kit's density rules on the block
+.. density_dn1.rst : runs DN1 and DN2, the kit's density rules on the block
 .. ==========================================================================
 
 ==============================================
@@ -60,3 +60,15 @@ Metal5, TopMetal1 and TopMetal2. The integration notes (section 6.3) give
 these figures and leave the fill to the chip, which must extract the block
 again with it. No fill was tried inside the block, and the block's timing
 with fill is not known.
+
+4. Run DN2 on F10
+=================
+
+Run DN2 is the same check on F10's final GDS (27 December, ``signoff``
+1.6d, the same two lines added to a scratch copy of the configuration of
+``1d468f6``, from the project's checkout with F10's build). It took 2,953 s
+and failed on the density rules alone, with as many windows flagged as in
+DN1: Metal1 2, Metal2 24, Metal3 21, Metal4 22, Metal5 24. The deck's
+density table over the block gave Activ 32.33%, GatPoly 21.83%, Metal1
+26.48%, Metal2 13.87%, Metal3 17.86%, Metal4 12.30%, Metal5 9.84%,
+TopMetal1 5.60% and TopMetal2 0.00%.

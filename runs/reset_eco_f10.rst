@@ -178,12 +178,16 @@ corner; port registers within 0.159 ns (``clk``) and 0.325 ns
 corner (``u_ct_v`` ``A_BM[17]``, limit 0.5952 ns); record within 2% of
 ``runs/signoff.csv``.
 
-``make signoff`` on F10's build (``468f661``'s flow but for the first
-step, see section 2) ran the project's steps: ``scan_shift`` (run again
-after ``468f661``: every chain passes with both reset pins high, with
-``rst_n`` low and with ``ring_rst_n`` low, and the broken copy fails on
-chain 1), ``spares`` (SPARES PASS), ``reset_x`` (RESET X PASS),
-``clocks`` (CLOCK REPORT PASS), ``cell_bounds`` (PASS), ``power``,
-``grid_current`` (GRID CURRENT PASS) and ``views_check`` (PASS at both
-corners). ``spare_reach`` failed, the listed miss of the ``spare_reach``
-row of ``signoff/pending``.
+The first ``make signoff`` on F10's build (started on ``1d30a2f``) ended
+with "failed: scan_shift spare_reach". Its whole sign-off run (``--record``)
+read SIGNOFF PASS, 30 checks passed (``record`` not applicable while it
+writes); ``runs/signoff.csv`` then took its 44,207 timed endpoints
+(``841d47a``; the record run had counted 44,211). ``scan_shift`` stopped
+on the stitch report missing from this tree's build (section 2); run
+again after ``468f661``, every chain passed with both reset pins high,
+with ``rst_n`` low and with ``ring_rst_n`` low, and the broken copy failed
+on chain 1, as it should. The other steps passed: ``spares`` (SPARES
+PASS), ``reset_x`` (RESET X PASS), ``clocks`` (CLOCK REPORT PASS),
+``cell_bounds`` (PASS), ``power``, ``grid_current`` (GRID CURRENT PASS)
+and ``views_check`` (PASS at both corners). ``spare_reach`` failed, the
+listed miss of the ``spare_reach`` row of ``signoff/pending``.

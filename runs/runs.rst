@@ -74,6 +74,7 @@ LT1    7016c9c      simulation   .         .         .       .         .      . 
 DN1    33813f4      drc          .         .         .       .         .      .               density_dn1.rst
 E3     scratch      eco          +0.581    0         +0.056  .         .      .               reset_eco_f10.rst
 F10    1d30a2f      release      +0.539    0         +0.0605 0         0      2,537,000       reset_eco_f10.rst
+DN2    1d468f6      drc          .         .         .       .         .      .               density_dn1.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
 Area is the standard-cell area of the synthesized netlist (S1, P1) or the

@@ -99,10 +99,10 @@ Open:
   release 1.2's build (F5, and again in F10's base); the cause is not
   found.
 - Density: the block carries no fill, and sign-off's density rules, run
-  once on F7 (run DN1), fail on Activ (32.3%), Metal1 to Metal5 (9.6 to
-  26.5%), TopMetal1 (5.6%) and TopMetal2 (none). F10's GDS was not run
-  through them. The integration notes leave the fill to the chip; the
-  whole sign-off run does not check density.
+  on F10's GDS (run DN2, as DN1 on F7's), fail on Activ (32.3%), Metal1 to
+  Metal5 (9.8 to 26.5%), TopMetal1 (5.6%) and TopMetal2 (none). The
+  integration notes leave the fill to the chip; the whole sign-off run
+  does not check density.
 
 ## Releases
 
