@@ -191,3 +191,9 @@ PASS), ``reset_x`` (RESET X PASS), ``clocks`` (CLOCK REPORT PASS),
 ``cell_bounds`` (PASS), ``power``, ``grid_current`` (GRID CURRENT PASS)
 and ``views_check`` (PASS at both corners). ``spare_reach`` failed, the
 listed miss of the ``spare_reach`` row of ``signoff/pending``.
+
+A second ``make signoff`` on ``841d47a`` (27 December, 07:02 to 08:00 UTC)
+ended with "failed: spare_reach" alone: its whole sign-off run read SIGNOFF
+PASS (30 passed, ``runs/signoff.csv`` unchanged), the shift simulation
+passed on every chain in all three reset cases, and every other step
+passed as above.

@@ -28,7 +28,7 @@ the RTL made on it as an ECO (`flow/reset_eco.tcl`): each reset
 synchronizer is cleared by its pin ORed with `scan_mode`, through one new
 OR gate, so the scan chains shift whatever `rst_n` and `ring_rst_n` do,
 and release 1.2's clock tree, hold cells and spare cells are kept. Its
-views are committed in `1c4e3b7` and its figures recorded in `1d30a2f`;
+views are committed in `1c4e3b7` and its figures recorded in `1d30a2f` and `841d47a`;
 record `runs/reset_eco_f10.rst`. It has not been rebuilt in a fresh clone.
 The figures below come from that release run and from the project's
 scripts in `make signoff` on F10's build.
