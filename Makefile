@@ -120,7 +120,7 @@ ci:
 
 # Layout to GDS, the whole sign-off run and the project's own checks
 signoff:
-	flow/signoff.sh
+	LAYOUT=$(LAYOUT) flow/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

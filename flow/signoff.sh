@@ -18,9 +18,17 @@ make views-timing || exit 1
 # ----------------------------------------------------------------------------
 
 # It runs beside the project's checks and records the main figures in
-# runs/signoff.csv.
+# runs/signoff.csv. The layout of record (LAYOUT = release_eco, the
+# Makefile's default) is signed off as an ECO on release 1.2's database,
+# with its [frozen] table and targets; a new layout of the RTL (LAYOUT =
+# rtl) by the block's configuration alone.
+case "${LAYOUT:-release_eco}" in
+    release_eco) config=kokomo_spp_reset_eco ;;
+    rtl)         config=kokomo_spp ;;
+    *)           echo "signoff.sh: unknown LAYOUT '$LAYOUT'"; exit 1 ;;
+esac
 mkdir -p build/signoff
-signoff run signoff/kokomo_spp.toml --record > build/signoff/kokomo_spp.log 2>&1 &
+signoff run signoff/$config.toml --record > build/signoff/$config.log 2>&1 &
 signoff_job=$!
 
 # ----------------------------------------------------------------------------
@@ -50,7 +58,7 @@ step views_check  make views-check
 echo "=== signoff"
 wait $signoff_job
 signoff_status=$?
-tail -60 build/signoff/kokomo_spp.log
+tail -60 build/signoff/$config.log
 if (( signoff_status != 0 )); then
     failed+=(signoff)
 fi
