@@ -19,15 +19,18 @@ specification. These notes give what the chip must provide around the
 block.
 
 These notes are for the block of run F10 (``make gds`` in the project's
-checkout on commit 9e3630b, views committed in 1c4e3b7, signed off with
-``--release`` on 1d30a2f), whose views the repository holds; every figure
-below comes from F10 unless another run is named. F10 is release 1.2's
-layout (run F5, rebuilt from commit 3d5918d) with one OR gate added in
-front of each reset synchronizer's clear, so that no flop is cleared by a
-reset pin while ``scan_mode`` is 1 and the scan chains shift whatever
-``rst_n`` and ``ring_rst_n`` do (section 8.2). Every other cell, the clock
-tree and the spare cells are release 1.2's, so every figure below that
-does not involve the two reset pins equals release 1.2's. Its layout lies
+checkout on commit 9e3630b, views committed in 1c4e3b7), whose views the
+repository holds; every figure below comes from F10 unless another run is
+named. F10 is release 1.2's layout (run F5, rebuilt from commit 3d5918d)
+with one OR gate added in front of each reset synchronizer's clear, so
+that no flop is cleared by a reset pin while ``scan_mode`` is 1 and the
+scan chains shift whatever ``rst_n`` and ``ring_rst_n`` do (section 8.2).
+It is signed off as an ECO on release 1.2 by the configuration
+``signoff/kokomo_spp_reset_eco.toml``: ``signoff run --release`` on commit
+b18539b read SIGNOFF PASS, its ``frozen`` check finding release 1.2's
+placement, clock tree, pins and outline unchanged, with 2 cells added and
+none removed, resized or moved. Every figure below that does not involve
+the two reset pins therefore equals release 1.2's. Its layout lies
 inside release 1.0's outline, and its pins, LEF abstract and scan chain
 lengths are those of release 1.0 (R12), whose pins and LEF are R10's. The
 run table of the repository lists the runs.

@@ -772,10 +772,12 @@ A metal-only change follows these steps on the released database:
 14. RTL freeze
 ==============
 
-The RTL is frozen at commit 046cf59, with ``design.json`` as of commit
-f302d37. No file under ``rtl/`` has changed since, through the routed runs
-R1 to R9 and their sign-off runs. The outline at freeze is given in the
-following table.
+The RTL was frozen at commit 046cf59, with ``design.json`` as of commit
+f302d37. One change has been made since, the reset mend of commit 98dc625
+(each reset synchronizer held released by ``scan_mode``, section 7.3), and it
+was made on release 1.2's layout as an ECO with its own sign-off
+configuration, ``signoff/kokomo_spp_reset_eco.toml``. The outline at freeze
+is given in the following table.
 
 =====================  =================================
 Figure                 Value

@@ -167,8 +167,8 @@ rows, which ``55d7bf0`` removed with the bench stand-in.
 
 ``signoff run signoff/kokomo_spp.toml --release`` on ``1d30a2f`` with F10's
 build (27 December, 06:01 to 06:26 UTC) read SIGNOFF PASS: 31 checks
-passed, and ``frozen``, ``levels`` and ``faults`` had nothing to judge. Its
-check lines are in ``runs/reset_eco_f10/release_run.txt``. Among them:
+passed, and ``frozen``, ``levels`` and ``faults`` had nothing to judge,
+since that configuration freezes nothing. Among them:
 bench 16 of 16 runs, gatesim, coverage and mutants as above; equiv of the
 final database against this tree's synthesized netlist; DRC 0 markers of
 590 rules; LVS 11 of 11 (275,064 instances, 108,217 nets, 481 ports); IR
@@ -197,3 +197,36 @@ ended with "failed: spare_reach" alone: its whole sign-off run read SIGNOFF
 PASS (30 passed, ``runs/signoff.csv`` unchanged), the shift simulation
 passed on every chain in all three reset cases, and every other step
 passed as above.
+
+7. Sign-off as an ECO
+=====================
+
+``signoff/kokomo_spp_reset_eco.toml`` (``9ff0f58``) includes
+``signoff/kokomo_spp.toml`` whole and adds a ``[frozen]`` table, whose
+start is release 1.2's final database as ``make base`` rebuilds it
+(``build/base/build/kokomo_spp/final.odb``) and which keeps placement,
+clock tree, pins and outline with no exception, and the ECO's targets as
+goals: ``cells_added`` 2, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` 0. ``make signoff`` runs it while ``LAYOUT`` is
+``release_eco``.
+
+``make signoff`` on ``9ff0f58`` with F10's build (27 December, 12:51 to
+13:35 UTC; no layout or view stage ran again) ended with "failed: spare_reach" alone. Its
+whole sign-off run (``--record``) read SIGNOFF PASS, 31 checks passed
+(``record`` not applicable while it writes the configuration's first rows
+of ``runs/signoff.csv``, committed in ``b18539b``). The other steps gave
+the figures of section 6: the shift simulation passed on every chain in
+all three reset cases and the broken copy failed on chain 1; 2,146 tree
+cells and 78 routed hold cells; flop skew 0.479 ns; spare reach 88.6%,
+worst 561.2 um.
+
+``signoff run signoff/kokomo_spp_reset_eco.toml --release`` on ``b18539b``
+with F10's build (13:42 to 13:58 UTC) read SIGNOFF PASS: 32 checks passed,
+``levels`` and ``faults`` had nothing to judge. ``frozen`` passed 4 of 4
+(placement, clock tree, pins and outline: 0 changes) with
+cells_added = 2, cells_removed = 0, cells_resized = 0, cells_moved = 0 and
+nets_rerouted = 5; ``goals`` passed 7 of 7; ``record`` 17 of 17. The
+main figures equal the first release run's (+0.539 ns setup, +0.0605 ns
+hold, 85.829 mW, 0.094% IR drop, 0 DRC markers). Its check lines, with
+the items of ``frozen`` and ``goals``, are in
+``runs/reset_eco_f10/release_run.txt``.

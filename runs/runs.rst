@@ -73,7 +73,7 @@ Z1     fa6dcbd      simulation   .         .         .       .         .      . 
 LT1    7016c9c      simulation   .         .         .       .         .      .               latency_lt1.rst
 DN1    33813f4      drc          .         .         .       .         .      .               density_dn1.rst
 E3     scratch      eco          +0.581    0         +0.056  .         .      .               reset_eco_f10.rst
-F10    1d30a2f      release      +0.539    0         +0.0605 0         0      2,537,000       reset_eco_f10.rst
+F10    b18539b      release      +0.539    0         +0.0605 0         0      2,537,000       reset_eco_f10.rst
 DN2    1d468f6      drc          .         .         .       .         .      .               density_dn1.rst
 =====  ===========  ===========  ========  ========  ======= ========  =====  ==============  ==========================
 
@@ -185,8 +185,8 @@ F7's final database with the reset mend taken out; its slack and hold are
 the flow's final report. F10 is release 1.2's layout rebuilt from
 ``3d5918d`` in the project's checkout (not a fresh clone), with the reset
 mend made on it by ``make reset-eco`` on ``9e3630b``; its views are
-committed in ``1c4e3b7``, its figures recorded in ``1d30a2f``, and its
-release run on ``1d30a2f`` read SIGNOFF PASS. Its area is OpenROAD's
+committed in ``1c4e3b7``, and its release run as an ECO on release 1.2
+(``signoff/kokomo_spp_reset_eco.toml``) on ``b18539b`` read SIGNOFF PASS. Its area is OpenROAD's
 design area of the final database (F5's 2,536,982 um2 with the two OR
 gates).
 A dot means that the run gives no such figure.

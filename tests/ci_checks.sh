@@ -22,6 +22,15 @@ step() {
 step model    python3 tests/test_model.py
 step tables   python3 model/gen_tables.py --check
 step spares   python3 tests/spares/test_census.py
+# The sign-off configurations are read, and nothing is run, so that one that
+# sign-off cannot read fails here rather than in make signoff
+validate_configs() {
+    local config
+    for config in signoff/kokomo_spp.toml signoff/kokomo_spp_reset_eco.toml signoff/kokomo_spp_metal.toml; do
+        signoff validate "$config" || { echo "$config: not valid"; return 1; }
+    done
+}
+step configs  validate_configs
 step function signoff run signoff/kokomo_spp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step reset_x  make reset-x-rtl
 step latency  make latency

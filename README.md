@@ -18,20 +18,24 @@ the logic in the west strip and middle band, and the TopMetal1 straps.
 
 ## Status
 
-The repository holds the design of run F10, signed off:
-`signoff run signoff/kokomo_spp.toml --release` on commit `1d30a2f` with
-F10's build read SIGNOFF PASS (31 checks passed; `frozen`, `levels` and
-`faults` not applicable; 27 December, signoff 1.6d; excerpt in
-`runs/reset_eco_f10/release_run.txt`). F10 is release 1.2's layout (run
-F5, rebuilt from commit `3d5918d` by `make base`) with the reset mend of
-the RTL made on it as an ECO (`flow/reset_eco.tcl`): each reset
-synchronizer is cleared by its pin ORed with `scan_mode`, through one new
-OR gate, so the scan chains shift whatever `rst_n` and `ring_rst_n` do,
-and release 1.2's clock tree, hold cells and spare cells are kept. Its
-views are committed in `1c4e3b7` and its figures recorded in `1d30a2f` and `841d47a`;
-record `runs/reset_eco_f10.rst`. It has not been rebuilt in a fresh clone.
-The figures below come from that release run and from the project's
-scripts in `make signoff` on F10's build.
+The repository holds the design of run F10, signed off as an ECO on
+release 1.2: `signoff run signoff/kokomo_spp_reset_eco.toml --release` on
+commit `b18539b` with F10's build read SIGNOFF PASS (32 checks passed;
+`levels` and `faults` not applicable; 27 December, signoff 1.6d; excerpt in
+`runs/reset_eco_f10/release_run.txt`). That configuration is the block's
+(`signoff/kokomo_spp.toml`, included whole) with a `[frozen]` table that
+compares F10's final database with release 1.2's as `make base` rebuilds
+it, keeping placement, clock tree, pins and outline, and the ECO's targets
+as goals: 2 cells added, none removed, resized or moved (the run: 2, 0, 0,
+0, with 5 nets rerouted). F10 is release 1.2's layout (run F5, rebuilt
+from commit `3d5918d`) with the reset mend of the RTL made on it by
+`flow/reset_eco.tcl`: each reset synchronizer is cleared by its pin ORed
+with `scan_mode`, through one new OR gate, so the scan chains shift
+whatever `rst_n` and `ring_rst_n` do. Its views are committed in `1c4e3b7`
+and its figures recorded in `b18539b`; record `runs/reset_eco_f10.rst`. It
+has not been rebuilt in a fresh clone here. The figures below come from
+that release run and from the project's scripts in `make signoff` on
+`9ff0f58` with F10's build.
 
 | Target | Limit | Run F10 |
 |---|---|---|
@@ -106,9 +110,10 @@ Open:
 
 ## Releases
 
-- Run F10 (`runs/reset_eco_f10.rst`), signed off with `--release` on
-  commit `1d30a2f`: release 1.2's layout with the reset mend, so that the
-  chains shift with either reset pin low. Its views are in the tree.
+- Run F10 (`runs/reset_eco_f10.rst`), signed off with
+  `signoff/kokomo_spp_reset_eco.toml --release` on commit `b18539b`:
+  release 1.2's layout with the reset mend, so that the chains shift with
+  either reset pin low. Its views are in the tree.
 - 1.2: run F5 (`runs/release_f5.rst`), signed off on commit `be15a2b` and
   released as `f25f8b7`; its views are in the tree at that commit. Spare
   cells, slew repair before routing, clock balance on extracted wires, and
@@ -134,7 +139,8 @@ they are not set).
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls: the model's tests, the
-table check, `signoff run signoff/kokomo_spp.toml --only
+table check, `signoff validate` of the three sign-off configurations,
+`signoff run signoff/kokomo_spp.toml --only
 lock,design,bench,coverage,mutants`, the spare census test, the reset X
 simulation, the latency sweep (`make latency`), the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check.
@@ -142,7 +148,8 @@ simulation, the latency sweep (`make latency`), the flow through placement with 
 release 1.2's layout rebuilt in `build/base` from commit `3d5918d` (which
 needs the repository's history) and the reset mend made on it (OpenROAD at 8
 threads; a stage runs again only when its inputs' content changes), runs
-the whole `signoff run` and the project's scripts; `make views` writes the
+the whole `signoff run` of `signoff/kokomo_spp_reset_eco.toml`
+(`signoff/kokomo_spp.toml` with `LAYOUT=rtl`) and the project's scripts; `make views` writes the
 hand-off views. The RTL is that of commit `98dc625` (`design.json` of
 `f302d37`).
 
